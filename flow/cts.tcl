@@ -23,10 +23,71 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_sink_cluster_size \
   -sink_clustering_max_diameter $cts_sink_cluster_diameter -repair_clock_nets
 
+# long leaf nets
+# A last-level net wider than the span is halved across its longer side, the
+# second half going to a copy of its buffer, until every part fits.
+set dbu [$block getDbUnitsPerMicron]
+set work {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} { lappend work $net }
+}
+set splits 0
+while {[llength $work]} {
+  set net [lindex $work 0]
+  set work [lrange $work 1 end]
+  set driver ""
+  set loads {}
+  set last_level 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set last_level 0 }
+    }
+  }
+  if {$driver eq "" || !$last_level || [llength $loads] < 2} continue
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $cts_leaf_span * $dbu} continue
+
+  set loads [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $loads] / 2}]
+  set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$splits]
+  set copy_net [odb::dbNet_create $block clknet_split_$splits]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach load [lrange $loads $half end] {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $copy_net
+  }
+  foreach inst [list $driver $copy] part [list [lrange $loads 0 $half-1] [lrange $loads $half end]] {
+    set x 0
+    set y 0
+    foreach load $part {
+      incr x [lindex $load 1]
+      incr y [lindex $load 2]
+    }
+    set x [expr {$x / [llength $part]}]
+    set y [expr {$y / [llength $part]}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  lappend work $net $copy_net
+  incr splits
+}
+puts "cts: $splits leaf nets split"
+
 # SRAM clock leaves
-# Each macro gets a copy of the nearest leaf buffer of its own ungated clock,
-# placed beside it and driven from the same net, so that the macro sits at
-# leaf latency. The search follows buffers only and never passes a clock gate.
+# Each macro gets a buffer beside its clock pin, driven from the net of the
+# nearest leaf of its own ungated clock, so that every macro sits one buffer
+# after the leaves. The search follows buffers only and never passes a clock
+# gate. A leaf drives registers and no further buffer.
 set leaf_buffers {}
 set nets [list $sram_root]
 while {[llength $nets]} {
@@ -38,17 +99,23 @@ while {[llength $nets]} {
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL"} continue
     lappend nets $output
+    set registers 0
+    set buffers 0
     foreach sink [$output getITerms] {
-      if {[string match SDFH* [[[$sink getInst] getMaster] getName]]} {
-        lappend leaf_buffers [list $inst {*}[lrange [[$inst findITerm Y] getAvgXY] 1 2]]
-        break
-      }
+      set master [[[$sink getInst] getMaster] getName]
+      if {[string match SDFH* $master]} { incr registers }
+      if {[string match BUF* $master] && [$sink isInputSignal]} { incr buffers }
+    }
+    if {$registers && !$buffers} {
+      lappend leaf_buffers [list $inst {*}[lrange [[$inst findITerm Y] getAvgXY] 1 2]]
     }
   }
 }
 if {![llength $leaf_buffers]} {
   error "cts: no register leaf found below [$sram_root getName]"
 }
+set sram_buffer [[ord::get_db] findMaster $cts_sram_buffer]
+set gap [expr {2 * [$block getDbUnitsPerMicron]}]
 set index 0
 foreach pin $sram_clock_pins {
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -61,15 +128,20 @@ foreach pin $sram_clock_pins {
       set best_distance $distance
     }
   }
-  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$index]
-  $buffer setLocation {*}[$best getLocation]
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
+  set outline [[$pin getInst] getBBox]
+  if {$pin_x < ([$outline xMin] + [$outline xMax]) / 2} {
+    $buffer setLocation [expr {[$outline xMin] - $gap}] $pin_y
+  } else {
+    $buffer setLocation [expr {[$outline xMax] + $gap / 4}] $pin_y
+  }
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block clknet_sram_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  puts "cts: [[$pin getInst] getName] beside [$best getName], [expr {$best_distance / double([$block getDbUnitsPerMicron])}] um away"
+  puts "cts: [[$pin getInst] getName] from [$best getName], [expr {$best_distance / double([$block getDbUnitsPerMicron])}] um away"
   incr index
 }
 global_connect

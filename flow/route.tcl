@@ -8,7 +8,9 @@ file mkdir $build/reports
 # global route
 # M8 and M9 are kept for the power mesh.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_report_file $build/reports/5_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -45,7 +47,8 @@ check_placement -verbose
 # longer than the global route with nothing to find.
 
 # detailed route
-detailed_route -output_drc $build/reports/5_route_drc.rpt -save_guide_updates -verbose 1
+detailed_route -output_drc $build/reports/5_route_drc.rpt -drc_report_iter_step 1 \
+  -save_guide_updates -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
 if {$violations > 0} {

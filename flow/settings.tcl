@@ -13,8 +13,14 @@ set scan_chain_count 16
 # clock tree
 set cts_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_sram_buffer BUFx4f_ASAP7_75t_L
 set cts_sink_cluster_size 20
 set cts_sink_cluster_diameter 40
+
+# The tree builder left leaf nets up to 100 um across behind the clock gates,
+# whose registers are scattered, and their clock pins at 95 ps of slew. Such
+# nets are split after the tree until each spans at most this much.
+set cts_leaf_span 40
 
 # timing repair
 set setup_margin 0.0
@@ -25,3 +31,9 @@ set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB
 set signal_layers M2-M7
 set clock_layers M4-M7
 set routing_adjustment 0.25
+
+# The first detailed route spent half an hour an iteration mending M2 and M3,
+# which global routing had filled to 45% and 55% while M6 and M7 stayed under
+# 16%. Global routing alone takes these larger reductions on the lower
+# layers; placement keeps the flat 0.25 to avoid spreading the cells.
+set route_adjustments {M2 0.65 M3 0.5 M4 0.25 M5 0.2 M6 0.1 M7 0.1}
