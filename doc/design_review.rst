@@ -127,4 +127,6 @@ review and cases 2.1 to 2.4 from the second.
      - serious
      - A snoop counts its wait only while a bank reservation is the sole reason
        for the hold, and displaces updates only in a cycle in which it issues.
-     - ``+test=event_starve``
+       It then takes write cycles as well as reads, or two slices writing its
+       banks in turn could hold it for good.
+     - ``+test=event_starve``, ``+test=two_slice_starve``, pipeline model

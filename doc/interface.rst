@@ -423,9 +423,11 @@ Where two requests meet on one address or resource, the outcome is as follows.
        matches and otherwise treats the lookup as a miss, which at worst costs
        a forward.
    * - Snoop and an update wanting the same bank
-     - The update goes first. A snoop held at the head of the ingress queue by
-       bank reservations alone for two cycles takes its banks in the cycle it
-       issues. The answer is the same either way.
+     - The update goes first, but bank reservations hold a snoop at the head
+       of the ingress queue for at most two cycles. The snoop then issues in
+       the first cycle in which the tracker and the answer queue have room for
+       it, and the update reads and writes in its banks in that cycle are
+       retried one cycle later. The answer is the same either way.
    * - S4 answers and tracker completions waiting for the response port
      - The port takes them in turn. Their order is free and neither starves.
    * - Configuration write followed by a snoop

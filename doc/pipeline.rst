@@ -107,9 +107,20 @@ head issues. It counts only the cycles in which the head is an in-range snoop
 that would issue but for a bank reservation. After two such cycles the head is
 aged. It then ignores reservations, and displaces the updates in its banks in
 the cycle in which it actually issues, which still needs tracker room and an
-answer slot. A snoop held for tracker room is never aged and never takes a
-bank. Because the next head starts counting from zero, two displacements are
+answer slot. While it waits for those it takes no bank, and updates start as
+usual. Because the next head starts counting from zero, two displacements are
 at least three cycles apart.
+
+The aged snoop takes write cycles as well as reads. A displaced write is
+retried in the next cycle, and the younger events behind it read again (see
+Presence update below). Leaving the writes to the updates would not bound the
+wait. For example, let slice 1 evict and refill the snooped line in two
+consecutive cycles and slice 0 do the same three cycles later, every six
+cycles. Some bank that the snoop needs is then written in nearly every cycle,
+and the reads started in the cycles between bring the next writes. Because
+writes are displaced too, bank reservations hold a snoop at the head for at
+most two cycles, and it issues in the first cycle after that in which it has
+tracker room and an answer slot.
 
 Presence update
 ---------------

@@ -18,11 +18,11 @@ Running the models
    * - ``channels.m``
      - 2,949,742
      - 16,985,003
-     - 38 s
+     - 42 s
    * - ``pipeline.m``
-     - 3,685,518
-     - 16,898,770
-     - 59 s
+     - 4,491,164
+     - 20,535,710
+     - 74 s
 
 Every state of both models passes every property. The state counts do not depend on the machine. The times were measured on the shared 15-core build machine.
 
@@ -104,9 +104,9 @@ The model leaves out the range table, configuration writes, out-of-range snoops,
    * - Order
      - Whenever the event queue is empty, the row counts every held line exactly once and finds it. Events update the row in acceptance order.
    * - Event-credit bound
-     - An event valid at the pins in cycle c frees its entry by the end of cycle c+6, so its credit is at the pins by cycle c+7. Uncontended it is at the pins in cycle c+5.
+     - An event valid at the pins in cycle c frees its entry by the end of cycle c+7, so its credit is at the pins by cycle c+8. Uncontended it is at the pins in cycle c+5.
    * - Bank hold bound
-     - The head snoop is held only by bank reservations for at most 4 cycles.
+     - The head snoop is held only by bank reservations for at most 2 cycles.
    * - Deadlock
      - While no slice answer is owed, some snoop moves (issues, advances, leaves the port, enters the tracker or completes) within 4 cycles.
 
@@ -120,7 +120,7 @@ The plan left the following open. Each is now a rule of the specification.
 1. A slice whose fill of a line was accepted before a forwarded snoop of that line is valid at its pins answers that snoop from the line (CLEAN or DIRTY), even if the snoop was sent before its read. It may answer MISS for a fill accepted later, because the tracker entry watches the fill channels from S4. This is an integration requirement.
 2. A snoop's presence and exclusion macros are accessed in its issue cycle. A presence update reads in cycle e, computes in e+1 (taking the row being written in e+1 by bypass) and writes in e+2. An exclusion invalidation reads the ways in cycle i, compares in i+1 and writes in i+2, clearing every way that matched in the read. A second update may read in e+1.
 3. An event valid at the pins in cycle c is in every window compare from cycle c+1 and may start its reads in c+1. Its entry frees at the end of the cycle after its last write (presence or invalidation). Entries free in acceptance order, so a finished entry behind an unfinished one stays, and stays in the compares. The credit is high in the cycle after the entry frees.
-4. A write cycle always belongs to the update that wrote it. An update read and the head snoop contend in the same cycle, and the read wins unless the snoop is aged and issues in that cycle. The wait count starts at zero when a snoop reaches the head, and the snoop is aged after two cycles held only by bank reservations.
+4. An update and the head snoop that want the same bank in the same cycle contend, and the update wins unless the snoop is aged. The wait count starts at zero when a snoop reaches the head, and the snoop is aged after two cycles held only by bank reservations. An aged snoop issues in the first cycle in which the tracker and the answer queue have room for it, and in that cycle it takes its banks from every update access, reads and writes alike. A displaced write is retried in the next cycle, and a younger update of the same engine in its compute cycle reads again. While the snoop waits for the tracker or an answer slot it takes no bank.
 5. A tracker entry makes its allocation exactly once, in the cycle after its last slice answer is taken, and frees at the end of that cycle. It writes the first way that the snoop's own lookup found invalid, else the bank's round-robin way, which advances when used. A snoop whose lookup was displaced uses the round-robin way. The allocation is dropped when an invalidation reads or writes the bank in that cycle, or when a fill of the line is in a fill channel register in that cycle.
 6. A displaced lookup sees only the written way, through the bypass register, when the set matches. Every other way counts as a miss.
 7. An S4 answer or a completion is loaded into the response register in its own cycle when its queue is empty and the port takes it. When both queues have work they take the port in turn.
@@ -148,9 +148,5 @@ Invalidations only in free cycles (pipeline model, ``OLD_FREE_CYCLES``)
 Aging counted from arrival (pipeline model, ``OLD_AGING``)
    A snoop of X (cycle 0) and a fill of X (cycle 1) are followed by a snoop of Y (cycle 3). Both are forwarded and slice 0 does not answer, so the tracker and forward queue are full and every further snoop is held for them. Z snoops follow on every returned credit. Slice 0 evicts X in cycle 6. Every snoop at the head is at least two cycles old, so with the earlier rule it claims its banks in every cycle although it cannot issue, and the evict's presence update never starts. In the design the test holds back every slice answer until the tracker and forward queue are full, streams snoops to one bank pair, sends events, and checks their credits against the bound (``+test=event_starve``, full-tracker phase).
 
-Open point
-----------
-
-Rule 4 lets an aged snoop displace updates only in a cycle in which it issues. With two slices this does not bound the snoop's wait (``make -C model counterexamples``, case ``SLICES-2``). A snoop of X is valid in cycle 1. From cycle 6 on, slice 1 evicts and refills X in two consecutive cycles and slice 0 does the same three cycles later, every six cycles. Some bank that the snoop needs has a write in every cycle, so it never issues, and in those cycles the other banks start new reads, whose writes hold it again. The model showed the snoop still waiting after 20 cycles. With one slice the wait is bounded but grows with the event credits: 4 cycles with two credits and 10 with four.
-
-The proposed fix is that an aged snoop also keeps new updates from starting on its banks in any cycle in which only bank reservations hold it. Updates already started finish, so it issues within two cycles unless it waits for a tracker entry or an answer slot, and in those cycles updates start as before, so R3 stays fixed. With ``AGED_KEEPS_BANKS`` set, the full model passes with the same bounds (3,735,914 states), and two slices with snoops of X only pass with the snoop held for at most 4 cycles (23,921,004 states, 17 minutes). This changes the aging decision, so it needs agreement before the issue stage is final. No bench test yet drives the six-cycle pattern of two slices.
+Aged snoop behind writes (pipeline model, ``OLD_WRITE_KEPT``, two slices)
+   Both slices hold X, and a snoop of X is valid in cycle 1. From cycle 6 on, slice 1 evicts and refills X in two consecutive cycles and slice 0 does the same three cycles later, every six cycles. Under the earlier rule 4 a write cycle always belonged to its update, so an aged snoop issued only in a cycle with no write in its banks. Some bank that the snoop needs then has a write in nearly every cycle, and the reads that start in the other cycles bring the next writes, so the snoop never issues. The model finds it held past 4 cycles, and with the bounds raised it is still waiting after 20. With one slice the wait stays bounded but grows with the event credits, to 4 cycles with two credits and 10 with four. Under the present rule the aged snoop takes the write cycle, and with two slices and snoops of X only the model passes with the snoop held for at most 2 cycles (23,546,777 states, 19 minutes). The RTL follows the present rule (``displace_presence`` and ``displace_exclusion`` also stop the write in the displaced bank). ``+test=two_slice_starve`` drives the pattern in all four bank pairs, at several phases and spacings of the two slices, and checks each snoop's wait at the head.

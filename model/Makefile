@@ -19,7 +19,7 @@ COUNTEREXAMPLES := \
   pipeline:OLD_ONE_WAY=true:holder.not.snooped \
   pipeline:OLD_FREE_CYCLES=true:event.credit.held.past.the.bound \
   pipeline:OLD_AGING=true:event.credit.held.past.the.bound \
-  pipeline:SLICES=2,SNOOP_X_ONLY=true,EVENT_BOUND=40:snoops?.(held.by.updates|stalled).past.the.bound
+  pipeline:OLD_WRITE_KEPT=true,SLICES=2,SNOOP_X_ONLY=true,EVENT_BOUND=40,BANK_WAIT_BOUND=4:snoops?.(held.by.updates|stalled).past.the.bound
 
 .PHONY: all counterexamples clean $(MODELS)
 .SECONDARY:

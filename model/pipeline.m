@@ -11,8 +11,8 @@ const
   WAYS: 2;
   MAX_COUNT: 1;
   AGED: 2;
-  BANK_WAIT_BOUND: 4;
-  EVENT_BOUND: 5;
+  BANK_WAIT_BOUND: 2;
+  EVENT_BOUND: 6;
   STALL_BOUND: 4;
 
   -- earlier rules, kept to reproduce their counterexamples
@@ -20,10 +20,7 @@ const
   OLD_ONE_WAY: false;
   OLD_FREE_CYCLES: false;
   OLD_AGING: false;
-
-  -- true keeps new updates off an aged snoop's banks also in cycles in
-  -- which only those banks hold it
-  AGED_KEEPS_BANKS: false;
+  OLD_WRITE_KEPT: false;
 
   -- true limits the home agent to snoops of X, to cut the two-slice runs
   SNOOP_X_ONLY: false;
@@ -312,6 +309,7 @@ var
   write_hold: boolean;
   aged: boolean;
   issues: boolean;
+  takes_writes: boolean;
   displaced: boolean;
 
   forwards: boolean;
@@ -391,7 +389,16 @@ begin
     end;
     issues := !resource_hold & !write_hold
             & (aged | !(invalidation_contends | presence_contends));
+    if aged & !OLD_WRITE_KEPT then
+      issues := !resource_hold;
+    end;
   end;
+
+  -- An aged snoop that issues takes a write cycle as well. The write is
+  -- retried in the next cycle, and a younger update of the same engine in
+  -- its compute cycle reads again. The earlier rule left every write to its
+  -- update.
+  takes_writes := issues & aged;
 
   -- An aged head claims its banks. The earlier rule did so in every cycle,
   -- the current one only in a cycle in which the snoop issues.
@@ -399,7 +406,7 @@ begin
   for s: slice_t do
     presence_reads[s] := !presence_writing(s) & presence_queued(s);
   end;
-  if head & aged & (issues | OLD_AGING | AGED_KEEPS_BANKS & !resource_hold) then
+  if head & aged & (issues | OLD_AGING) then
     invalidation_reads := false;
     for s: slice_t do
       presence_reads[s] := false;
@@ -610,7 +617,7 @@ begin
   for s: slice_t do
     for i: slot_t do
       if i < now.slice[s].depth then
-        if now.slice[s].events[i].presence = WRITE then
+        if now.slice[s].events[i].presence = WRITE & !takes_writes then
           n.slice[s].row := now.slice[s].new_row;
           n.slice[s].events[i].presence := DONE;
           undefine n.slice[s].new_row;
@@ -619,7 +626,9 @@ begin
     end;
     for i: slot_t do
       if i < now.slice[s].depth then
-        if now.slice[s].events[i].presence = COMPUTE then
+        if now.slice[s].events[i].presence = COMPUTE & takes_writes & presence_writing(s) then
+          n.slice[s].events[i].presence := QUEUED;
+        elsif now.slice[s].events[i].presence = COMPUTE then
           -- bypass from the row being written in this cycle
           if presence_writing(s) then
             n.slice[s].new_row := now.slice[s].new_row;
@@ -647,7 +656,7 @@ begin
   for s: slice_t do
     for i: slot_t do
       if i < now.slice[s].depth then
-        if now.slice[s].events[i].invalidation = WRITE then
+        if now.slice[s].events[i].invalidation = WRITE & !takes_writes then
           for w: way_t do
             if now.clear_mask[w] then
               n.ways[w].valid := false;
@@ -663,7 +672,9 @@ begin
   for s: slice_t do
     for i: slot_t do
       if i < now.slice[s].depth then
-        if now.slice[s].events[i].invalidation = COMPUTE then
+        if now.slice[s].events[i].invalidation = COMPUTE & takes_writes & invalidation_writes then
+          n.slice[s].events[i].invalidation := QUEUED;
+        elsif now.slice[s].events[i].invalidation = COMPUTE then
           found := false;
           for w: way_t do
             n.clear_mask[w] := false;

@@ -17,6 +17,9 @@ module apiary_sf_tb;
   localparam int TAGS = 32;
   localparam int SCREEN_WINDOW = 2000;
 
+  // bank reservations hold the head at most this long
+  localparam int HEAD_WAIT_BOUND = 2;
+
   localparam int KIND_SNOOP = 0;
   localparam int KIND_CONFIG = 1;
   localparam int KIND_RESERVED = 2;
@@ -328,6 +331,8 @@ module apiary_sf_tb;
   int dup_allocations = 0;
   int wait_measure_from = 0;
   int starve_index [8] = '{default: 0};
+  int pattern_pairs = 0;
+  int pattern_skipped = 0;
 
   // response seen in the last cycle, for the test sequence
   bit snp_rsp_valid_seen = 1'b0;
@@ -1944,6 +1949,135 @@ module apiary_sf_tb;
     finish_run(900);
   endtask
 
+  // Slices 1 and 0 evict and refill x in turn, spacing cycles apart and
+  // every six cycles, so that some bank of a snoop of x is written in nearly
+  // every cycle. Cycle 0 is base. The first snoop of x is at cycle 1 and the
+  // first evict at cycle 6 + phase, after one fill by each slice in the same
+  // rhythm. Each later snoop of x follows the previous answer, in a cycle in
+  // which neither slice has a read of x open.
+  task automatic two_slice_pattern(line_t x, int phase, int spacing, int cycles,
+                                   output int snoops, output int worst, output int held);
+    int slice_pair [2] = '{1, 0};
+    bit holds [2] = '{0, 0};
+    int ids [$];
+    int base;
+    int start;
+    int stop;
+
+    base = cycle + 8;
+    start = base + 6 + phase;
+    stop = start + cycles;
+    ids.push_back(snoop(x, base + 1));
+
+    while (cycle < stop) begin
+      int next;
+      int slot;
+      next = cycle + 1;
+      for (int i = 0; i < 2; i++) begin
+        int s;
+        int r;
+        s = slice_pair[i];
+        r = next - (start + spacing * i);
+        if (r < -5 || next >= stop)
+          continue;
+        r = (r + 6) % 6;
+        if (r == 1 && !holds[i]) begin
+          fill(s, x, next);
+          holds[i] = 1'b1;
+        end else if (r == 0 && holds[i]) begin
+          if (ev_credits[s] >= 2 && ev_queue[s].size() == 0) begin
+            evict(s, x, next);
+            holds[i] = 1'b0;
+            pattern_pairs++;
+          end else begin
+            pattern_skipped++;
+          end
+        end
+      end
+
+      // a read is open from its evict to its fill
+      slot = ((next - start) % 6 + 6) % 6;
+      if (slot > 1 && slot != spacing && slot != spacing + 1 && next < stop - 6 && !line_busy(x))
+        ids.push_back(snoop(x, next));
+      tick();
+    end
+
+    for (int i = 0; i < 2; i++)
+      if (holds[i])
+        evict(slice_pair[i], x);
+    wait_quiet();
+
+    // cycles at the head beyond the uncontended issue cycle
+    snoops = ids.size();
+    worst = 0;
+    held = 0;
+    foreach (ids[i]) begin
+      request_t r;
+      int head_wait;
+      r = finished[ids[i]];
+      head_wait = (r.forwarded != 0 ? r.forward_cycle : r.response_cycle) - r.sent - LATENCY;
+      if (head_wait > worst)
+        worst = head_wait;
+      if (head_wait >= 2)
+        held++;
+    end
+  endtask
+
+  task automatic test_two_slice_starve();
+    int iteration;
+
+    start_run(30000);
+    configure_groups(5'b01111);
+    answer_min = 1;
+    answer_max = 4;
+
+    iteration = 0;
+    for (int banks = 0; banks < 4; banks++) begin
+      int bank_held;
+      bank_held = 0;
+      for (int spacing = 2; spacing <= 4; spacing++) begin
+        int snoops;
+        int worst;
+        int worst_phase;
+        int held;
+        snoops = 0;
+        worst = -1;
+        worst_phase = 0;
+        held = 0;
+        for (int phase = -3; phase <= 3; phase++) begin
+          line_t x;
+          int case_snoops;
+          int case_worst;
+          int case_held;
+          x = make_line(1 + iteration % 3, 8'h40 + iteration, banks / 2, 2 * iteration + banks % 2);
+          two_slice_pattern(x, phase, spacing, 240, case_snoops, case_worst, case_held);
+          snoops += case_snoops;
+          held += case_held;
+          if (case_worst > worst) begin
+            worst = case_worst;
+            worst_phase = phase;
+          end
+          iteration++;
+        end
+        $display("two-slice pattern, PA[12] %0d PA[6] %0d, spacing %0d: %0d snoops, %0d held 2 cycles or more, worst head wait %0d cycles (phase %0d)",
+                 banks / 2, banks % 2, spacing, snoops, held, worst, worst_phase);
+        if (worst > HEAD_WAIT_BOUND)
+          fail($sformatf("snoop with PA[12] %0d PA[6] %0d waited %0d cycles at the head under the two-slice pattern (spacing %0d, phase %0d), bound %0d",
+                         banks / 2, banks % 2, worst, spacing, worst_phase, HEAD_WAIT_BOUND));
+        bank_held += held;
+      end
+      if (bank_held == 0)
+        fail($sformatf("bench: two-slice pattern never held a snoop with PA[12] %0d PA[6] %0d at the head",
+                       banks / 2, banks % 2));
+    end
+
+    $display("two-slice pattern: %0d evict and fill pairs, %0d left out for want of credits", pattern_pairs, pattern_skipped);
+    if (pattern_skipped * 10 > pattern_pairs)
+      fail("bench: two-slice pattern lost more than a tenth of its pairs to event credits");
+    $display("two-slice pattern: worst event credit return %0d cycles, bound %0d", event_age_max, EVENT_CREDIT_BOUND);
+    finish_run(1000);
+  endtask
+
   task automatic test_tracker_full();
     line_t hits [$];
     line_t fillers [$];
@@ -2420,6 +2554,7 @@ module apiary_sf_tb;
       "fill_race": test_fill_race();
       "exclusion_dup": test_exclusion_dup();
       "event_starve": test_event_starve();
+      "two_slice_starve": test_two_slice_starve();
       "tracker_full": test_tracker_full();
       "responses": test_responses();
       "config": test_config();
