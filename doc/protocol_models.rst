@@ -92,7 +92,7 @@ Lines X and Y share one exclusion set and one presence row (their pages P and Q 
 
 A snoop valid at the pins in cycle 0 is in the ingress queue in cycle 1 and issues at the earliest in cycle 1 (S1), when its presence and exclusion macros take the address. S2 compares, S3 merges with the window and kills an exclusion hit, and S4 answers or forwards, so the result is at the pins in cycle 5. The issue rules, the aging, the tracker and forward-queue accounting, the answer-slot reservation, the read-compute-write update with its bypass, the window, the kill compares, the bypass register, the invalidation of every matching way and the dropped allocation are those of the plan and its decisions, with the details fixed in the rules below.
 
-The model leaves out the range table, configuration writes, out-of-range snoops, address aliasing, the count limit of 127 (the limit is 1 here, which no single line reaches), more than one slice, and the ERROR status. With one slice, the forward-queue fill watch and the S4 window kill never change an outcome: removing either leaves every property true. They matter only when a slice that is not a target fills the line between S3 and the allocation, so the testbench must cover them with two slices. Removing the tracker's fill watch or the S3 kill of an exclusion hit does give a counterexample.
+The model leaves out the range table, configuration writes, out-of-range snoops, address aliasing, the count limit of 127 (the limit is 1 here, which no single line reaches), more than one slice, and the ERROR status. With one slice, the forward-queue fill watch and the S4 window kill never change an outcome: removing either leaves every property true. They matter only when a slice that is not a target fills the line between S3 and the allocation, so the testbench must cover them with two slices. Removing the tracker's fill watch or the S3 kill of an exclusion hit does give a counterexample. The model also lets a second exclusion invalidation read a bank while the first is comparing, which the RTL never does (it runs one invalidation a bank at a time). An event can therefore wait longer in the RTL than in the model, so the model's event-credit bound is not a bound on the RTL. The RTL's bound is the interface specification's, checked by the testbench.
 
 .. list-table:: Pipeline model properties
    :header-rows: 1
