@@ -9,7 +9,7 @@ OPENROAD    = openroad -no_init -no_splash -threads $(THREADS) -exit
 # Placement and routing results depend on the thread count, so the stages
 # that decide the layout run at a fixed count whatever THREADS says.
 PLACE_RUN   := THREADS=4 openroad -no_init -no_splash -threads 4 -exit
-ROUTE_RUN   := THREADS=8 openroad -no_init -no_splash -threads 8 -exit
+ROUTE_RUN   := THREADS=12 openroad -no_init -no_splash -threads 12 -exit
 YOSYS       := yosys -q
 export DESIGN BUILD THREADS
 SHELL       := /bin/bash
