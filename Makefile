@@ -115,12 +115,14 @@ signoff: final
 	$(MAKE) checks
 
 # the project's own checks, which the command does not make: scan shift on
-# the final netlist, four-state reset of the RTL, clock tree and Vt mix
+# the final netlist, four-state reset of the RTL, clock tree, Vt mix and the
+# paths that the design review named
 checks:
 	scripts/scan_shift.sh $(BUILD)/6_final.v $(BUILD)/scan_chains.txt
 	scripts/four_state.sh
 	CHECKPOINT=6_final.odb $(OPENROAD) scripts/clock_report.tcl
 	$(OPENROAD) -db $(BUILD)/6_final.odb scripts/vt_mix.tcl
+	$(OPENROAD) scripts/review_paths.tcl
 
 clean:
 	rm -rf $(BUILD)

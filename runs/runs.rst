@@ -86,3 +86,25 @@ macro area (the plan's definition). Before the clock tree, clocks are ideal.
      - 60,365
      - see record
      - :doc:`02_first_route`
+   * - cts 4
+     - 78e511e
+     - clock tree
+     - +1.4
+     - 0
+     - +11.3
+     - not run
+     - not run
+     - see record
+     - see record
+     - :doc:`03_full_pass`
+   * - route 2
+     - 78e511e
+     - detailed route, stopped
+     - -3.9 (GR)
+     - -10.7 (GR)
+     - +7.9 (GR)
+     - 0
+     - 12 router markers
+     - see record
+     - see record
+     - :doc:`03_full_pass`
