@@ -3,6 +3,11 @@
 source flow/common.tcl
 set clock_tree_built 1
 read_checkpoint 5_route.odb
+
+# supplies
+# Repair buffers and fill placed during routing come without supply
+# connections in the database, so they are tied here.
+global_connect
 file mkdir $build/reports
 
 # views

@@ -17,22 +17,27 @@ set failures 0
 # SRAM inputs, hold at the fast corner
 set sram_inputs [get_pins -of [get_cells -hier *u_macro] -filter "direction == input && name != clk"]
 set s1_cells [get_cells u_ingress.*]
-set kill_pattern [expr {[info exists ::env(REVIEW_KILL)] ? $::env(REVIEW_KILL) : "u_snoop_pipe.forward_kill*"}]
-set kill_cells [get_cells -quiet $kill_pattern]
+set kill_pattern [expr {[info exists ::env(REVIEW_KILL)] ? $::env(REVIEW_KILL) : "forward_kill*"}]
+set kill_cells [get_pins -quiet $kill_pattern/D]
 
 foreach {label args} [list \
     "R8 SRAM input hold (fast)" [list -path_delay min -corner fast -to $sram_inputs] \
     "R8 S1 issue to SRAM (slow)" [list -path_delay max -corner slow -from $s1_cells -to $sram_inputs] \
     "R9 kill path (slow)" [list -path_delay max -corner slow -to $kill_cells]] {
+  if {$label eq "R9 kill path (slow)" && ![llength $kill_cells]} {
+    puts "review_paths: FAIL, no register matches $kill_pattern"
+    incr failures
+    continue
+  }
   set paths [find_timing_paths {*}$args -group_path_count 1]
-  if {![llength $paths] || ($label eq "R9 kill path (slow)" && ![llength $kill_cells])} {
+  if {![llength $paths]} {
     puts "review_paths: FAIL, no path for $label"
     incr failures
     continue
   }
   set path [lindex $paths 0]
-  puts [format "review_paths: %-28s slack %7.1f ps, arrival %7.1f ps, %s -> %s" $label \
-    [expr {1e12 * [get_property $path slack]}] [expr {1e12 * [get_property $path arrival]}] \
+  puts [format "review_paths: %-28s slack %7.1f ps, %s -> %s" $label \
+    [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   report_checks {*}$args -format full_clock_expanded -digits 1 >> $build/reports/review_paths.rpt
 }

@@ -43,11 +43,14 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous at the pin and passes the two-flop sf_reset_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizer, and the tester drives rst_n in step with the shift clock"
+
+# constant outputs
+# The tag port is five bits wide for up to 32 tracker entries, and this
+# revision has 16, so bit 4 is always 0.
+[[allow]]
+what = "constant_output"
+names = ["slc*_snp_tag[4]"]
+reason = "TRACKER_ENTRIES = 16 uses tag bits 3:0 only; the port keeps the width of 32 entries"
 
 # power
 # The feed points are the bump pads over the block, each rail on a 50 um
