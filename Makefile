@@ -110,9 +110,15 @@ $(BUILD)/3_gpl.odb: $(BUILD)/stamps/place $(BUILD)/2_floorplan.odb
 bumps: $(BUILD)/2_floorplan.odb
 	$(OPENROAD) flow/bumps.tcl
 
+# The own checks and the drop maps are made whatever the verdict, which is
+# the target's exit status.
 signoff: final
-	signoff run signoff/$(DESIGN).toml
-	$(MAKE) checks
+	signoff run signoff/$(DESIGN).toml; status=$$?; \
+	$(MAKE) checks || status=1; \
+	for rail in VDD:0.7 VSS:0; do \
+	  python3 scripts/ir_map.py build/signoff/$(DESIGN)/ir/$${rail%:*}.voltage.csv \
+	    build/signoff/$(DESIGN)/ir_$${rail%:*}.png $${rail#*:} 0.7 || status=1; \
+	done; exit $$status
 
 # the project's own checks, which the command does not make: scan shift on
 # the final netlist, four-state reset of the RTL, clock tree, Vt mix and the

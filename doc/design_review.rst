@@ -56,14 +56,14 @@ review and cases 2.1 to 2.4 from the second.
      - serious
      - Channels sized by content (A 14 um, B and C 9 um, east 28 um), our own
        taps in channels under 14 um, and a density check per region.
-     - first placement, region densities
+     - place 3 and route 3, region densities (runs, first full pass)
    * - R6
      - The kit's measured drop scaled to this block's power density gives about
        3.4% static IR drop, and signoff counted the macro power twice.
      - serious
      - Bumps modelled by their footprint on M9, wide M8 and M9 straps, and a
        run-time macro view without internal power.
-     - first full pass, IR drop with its map
+     - route 3 sign-off, IR drop with its map (runs, first full pass)
    * - R7
      - The plan's 56% and signoff's ``utilisation_pct`` (about 79%) measure the
        same layout differently.
@@ -77,13 +77,13 @@ review and cases 2.1 to 2.4 from the second.
      - minor
      - Balanced macro clocks, two delay cells per input, an S1 budget of about
        0.9 ns, and the HB cells freed in the flow.
-     - first placement, hold and S1 slack
+     - route 3, SRAM input hold and S1 slack (runs, first full pass)
    * - R9
      - The fill registers sit 120 to 300 um from the exclusion results, not
        100 um, adding about 150 ps to the kill path.
      - minor
      - Budget corrected to about 620 ps. No design change is needed.
-     - first placement, kill path
+     - route 3, kill path (runs, first full pass)
    * - R10
      - With one round-robin response queue, an S4 answer arriving on the
        completion's turn had nowhere to go, so S4 would have stalled.

@@ -108,3 +108,14 @@ macro area (the plan's definition). Before the clock tree, clocks are ideal.
      - see record
      - see record
      - :doc:`03_full_pass`
+   * - route 3
+     - 260bc6c
+     - final, sign-off
+     - -66.5
+     - -284.7
+     - -35.0 (func), -61.0 (shift)
+     - 0
+     - 20 router markers, 0 deck markers
+     - 61,370
+     - 8,896
+     - :doc:`03_full_pass`

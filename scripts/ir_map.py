@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Static IR drop map: the worst drop in each 1 um square, drawn as a PNG.
 
-usage: python3 scripts/ir_map.py NET.voltage.csv MAP.png SUPPLY_V [LAYER]
+usage: python3 scripts/ir_map.py NET.voltage.csv MAP.png RAIL_V SUPPLY_V [LAYER]
+(RAIL_V is 0.7 for VDD and 0 for VSS at the typical corner)
 It fails on a file without positions or voltages, for example:
-    python3 scripts/ir_map.py /dev/null /tmp/x.png 0.7
+    python3 scripts/ir_map.py /dev/null /tmp/x.png 0.7 0.7
 """
 import csv
 import struct
@@ -41,15 +42,16 @@ def colour(fraction):
     return list(stops[-1][1])
 
 
-source, picture, supply = sys.argv[1], sys.argv[2], float(sys.argv[3])
-layer = sys.argv[4] if len(sys.argv) > 4 else None
+source, picture = sys.argv[1], sys.argv[2]
+rail, supply = float(sys.argv[3]), float(sys.argv[4])
+layer = sys.argv[5] if len(sys.argv) > 5 else None
 rows = list(csv.reader(open(source)))
 if len(rows) < 2:
     sys.exit(f"ir_map: FAIL, {source} has no data")
 header = rows[0]
-x_col = column(header, "x", "x_um")
-y_col = column(header, "y", "y_um")
-v_col = column(header, "voltage", "v", "volts", "voltage_v")
+x_col = column(header, "x location", "x")
+y_col = column(header, "y location", "y")
+v_col = column(header, "voltage")
 layer_col = None
 if layer:
     layer_col = column(header, "layer")
@@ -59,7 +61,7 @@ for row in rows[1:]:
     if layer_col is not None and row[layer_col] != layer:
         continue
     x, y, volts = float(row[x_col]), float(row[y_col]), float(row[v_col])
-    value = abs(supply - volts) if supply > 0.05 else abs(volts)
+    value = abs(volts - rail)
     key = (int(x), int(y))
     drop[key] = max(drop.get(key, 0.0), value)
 if not drop:
