@@ -14,7 +14,8 @@ on the routed database.
 ## Targets and results
 
 Figures are from the first full pass (runs cts 4, route 3 and the sign-off
-run of route 3, RTL of commit 353e333, flow of commit @FLOWCOMMIT@) unless
+run of route 3, RTL of commit 353e333, flow of commit e860ba6, sign-off settings
+of commit e43da76) unless
 the Run column says otherwise. Nothing is signed off: the sign-off run ends
 SIGNOFF OPEN (24 checks passed, 4 open), with every miss listed in
 signoff/pending.
