@@ -6,7 +6,8 @@ through it step by step. Every fault that could be shown is listed below with
 the change made to the plan and the test or run that covers it. Runs named
 ``+test=...`` are testbench runs. The first placement and the first full pass
 are runs of the placed and routed design. Cases R1 to R11 come from the first
-review and cases 2.1 to 2.4 from the second.
+review, cases 2.1 to 2.4 from the second, and case 3.1 from the sign-off of the
+first full pass.
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +131,16 @@ review and cases 2.1 to 2.4 from the second.
        It then takes write cycles as well as reads, or two slices writing its
        banks in turn could hold it for good.
      - ``+test=event_starve``, ``+test=two_slice_starve``, pipeline model
+   * - 3.1
+     - The sign-off of the first full pass at 1.111 ns missed setup by 66.5 ps
+       at the slow corner on the S1 path from the range-table base and limit
+       registers through the 36-bit range compare and the issue decision to
+       the enables of the 16 presence macros and the exclusion macros. The
+       1.0667 ns revision must close with the RTL frozen.
+     - serious
+     - The macro enables take the bank, tracker and answer-slot checks without
+       the range hit. An out-of-range snoop with free banks reads the macros,
+       and S3 ignores its result because it has no lookup bit.
+     - ``+test=config`` (out-of-range snoops of pages held in slices, sent
+       around an allocation in their exclusion bank and an update in their
+       presence bank), setup slack of the next full pass

@@ -194,7 +194,7 @@ A snoop names the line ``snp_req_addr[47:6]``. Bits 5:0 are ignored for a
 snoop, and the filter treats the four snoop opcodes alike apart from passing
 the opcode on. A snoop is screened in this order:
 
-1. A snoop outside every shared range is answered MISS and reads no table.
+1. A snoop outside every shared range is answered MISS, whatever the tables hold.
 2. An in-range snoop whose line hits in the exclusion cache, with no fill of
    that line pending, is answered MISS.
 3. An in-range snoop is answered MISS when no slice has a matching or

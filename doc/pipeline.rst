@@ -36,9 +36,10 @@ out    5      ``snp_rsp_*`` or ``slc<i>_snp_*`` at the pins.       ``sf_response
                                                                    ``sf_tracker``
 =====  =====  ===================================================  ===================
 
-Out-of-range snoops, configuration writes and reserved opcodes read no macro
-and only need an answer slot. Their answer is MISS, or ERROR for a reserved
-opcode.
+Out-of-range snoops, configuration writes and reserved opcodes only need an
+answer slot. Their answer is MISS, or ERROR for a reserved opcode. An
+out-of-range snoop may still read the macros in S1 (see Issue), and S3 ignores
+what it read.
 
 Issue
 -----
@@ -72,6 +73,19 @@ Each issue returns one ``snp_req_credit``. The checks on bank reservations,
 tracker room and answer slots come from flops in other units and settle before
 the range hit, which enters only the last gate of the issue decision. The range
 compare is the deep part of S1.
+
+The macro enables and row addresses do not wait for the range compare at all,
+because the compare followed by the fan-out to 24 macros does not fit in S1.
+They take ``issue_read``, the issue of a snoop that has its banks and tracker
+room, whether it is in range or not. The range hit only turns it into
+``issue_lookup``, the lookup bit that travels with the snoop to S3, and there
+the presence hits, page matches and exclusion hit count only for a snoop with
+that bit. An out-of-range snoop that finds its banks free therefore reads them
+and is still answered MISS. Its read takes a bank only in a cycle in which an
+in-range snoop could have taken it, and it loses to an allocation write like
+any snoop read, so it changes no table and delays no update. For example, an
+out-of-range snoop of a page that slice 3 holds reads the row and sets slice
+3's presence hit in S3, which is dropped because the snoop has no lookup bit.
 
 Bank arbitration
 ----------------

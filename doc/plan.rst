@@ -145,8 +145,11 @@ can be added. Nothing after S1 stalls. The issue stage holds a snoop at the head
 of the ingress queue when an update has reserved one of its banks, when the
 tracker and forward queue could not take every in-range snoop already in flight
 plus this one, or when the answer queue has no unreserved slot. Out-of-range
-snoops and configuration writes read no macro and wait for neither banks nor
-tracker entries. The cycle-by-cycle operation, the hold rules and the bypasses
+snoops and configuration writes wait for neither banks nor tracker entries.
+The macro enables are decided without the range compare, so an out-of-range
+snoop that issues with its banks free and tracker room reads the macros like an
+in-range one. Its result is discarded in S3, and the read changes no table and
+delays no update. The cycle-by-cycle operation, the hold rules and the bypasses
 are given in the pipeline specification (*Snoop pipeline and table updates*,
 sections Stages to Aging).
 
@@ -510,7 +513,8 @@ registered at the pin.
      - 8 fill registers and about 64 window entries against the snoop line.
        The fill registers sit 120 to 300 um from the exclusion results, which
        costs about 150 ps of wire, about 620 ps in all.
-   * - Issue decision to macro enable and address (S1)
+   * - Bank and tracker checks to macro enable and address (S1), without
+       the range compare
      - About 0.9 ns with the hold delay cells, the tightest path at 1.0667 ns
    * - Macro inputs, hold
      - 50 ps macro hold, derated, plus 8 ps, less the driving flop's
@@ -592,7 +596,8 @@ of the tables. Its runs are:
      - Answers and completions meeting at the response port every cycle
    * - ``+test=config``
      - Range writes and their boundaries, reserved registers and reserved
-       opcodes
+       opcodes, and out-of-range snoops that read the macros beside an
+       allocation and an update
    * - ``+test=reset``
      - Reset in mid-traffic at the minimum length from a random start state,
        and an access in the first cycle after the credits return

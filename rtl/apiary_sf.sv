@@ -221,6 +221,7 @@ module apiary_sf #(
 
   // issue stage
   logic        issue;
+  logic        issue_read;
   logic        issue_lookup;
   logic [2:0]  issue_op;
   logic [11:0] issue_id;
@@ -256,6 +257,7 @@ module apiary_sf #(
     .all_inflight       (all_inflight),
     .answer_count       (answer_count),
     .issue              (issue),
+    .issue_read         (issue_read),
     .issue_lookup       (issue_lookup),
     .issue_op           (issue_op),
     .issue_id           (issue_id),
@@ -382,7 +384,7 @@ module apiary_sf #(
       .scan_en       (scan_en),
       .clearing      (clearing),
       .clear_address (clear_address),
-      .snoop_read    (issue_lookup),
+      .snoop_read    (issue_read),
       .snoop_page    (issue_line[20:12]),
       .snoop_tag     (s2_page_tag),
       .present       (present[s]),
@@ -409,7 +411,7 @@ module apiary_sf #(
     .scan_en       (scan_en),
     .clearing      (clearing),
     .clear_address (clear_address),
-    .snoop_read    (issue_lookup),
+    .snoop_read    (issue_read),
     .snoop_index   (issue_line[14:6]),
     .snoop_line    (lookup_line),
     .hit           (exclusion_hit),

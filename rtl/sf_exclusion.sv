@@ -154,6 +154,8 @@ module sf_exclusion (
     end
 
     // snoop lookup, displaced by an allocation write in the same bank
+    // An out-of-range snoop may read here too, and the snoop pipe then
+    // ignores its hit.
     logic snoop_here;
 
     assign snoop_here = snoop_read & (snoop_index[6] == 1'(b));

@@ -26,6 +26,7 @@ module sf_ingress (
   input  logic [2:0]  answer_count,
 
   output logic        issue,
+  output logic        issue_read,
   output logic        issue_lookup,
   output logic [2:0]  issue_op,
   output logic [11:0] issue_id,
@@ -167,10 +168,13 @@ module sf_ingress (
 
   // issue
   // Every term but the range hit settles early, so the hit enters only the
-  // last gate of each output.
+  // last gate of each output. The macro enables take issue_read, which leaves
+  // the hit out. An out-of-range snoop whose banks are free therefore reads
+  // the macros, and S3 ignores the result because the snoop has no lookup.
   assign in_range = ~head_op[2] & range_hit;
   assign issue = issue_ready & (head_op[2] | lookup_ok | ~range_hit);
-  assign issue_lookup = issue_ready & ~head_op[2] & lookup_ok & range_hit;
+  assign issue_read = issue_ready & ~head_op[2] & lookup_ok;
+  assign issue_lookup = issue_read & range_hit;
 
   // An aged head is always an in-range snoop, so its displacement does not
   // wait for the range compare.
@@ -225,6 +229,7 @@ module sf_ingress (
   always @(posedge clk) begin
     if (!reset) begin
       assert (!(aged && head_valid && !in_range));
+      assert (!(issue_read && !issue));
       assert (!(push && !pop && queue_count == 3'd7));
       assert (head_valid || queue_empty);
     end

@@ -263,6 +263,7 @@ module sf_presence (
     end
   end
 
+  // The read may be an out-of-range snoop's, which the snoop pipe ignores.
   always_ff @(posedge clk) begin
     present <= |bank_hit;
   end

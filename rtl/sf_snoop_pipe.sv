@@ -117,6 +117,9 @@ module sf_snoop_pipe (
   assign kill = (|line_match) | (|channel_hit);
   assign target = present | page_match;
   assign excluded = exclusion_hit & ~kill;
+
+  // An out-of-range snoop may have read the macros in S1, so present and
+  // exclusion_hit count only with s3_lookup.
   assign s3_forward = s3_lookup & ~excluded & (target != 8'd0);
 
   // S4

@@ -2262,6 +2262,56 @@ module apiary_sf_tb;
     finish_run(400);
   endtask
 
+  // An out-of-range snoop o whose banks are free may read the tables. Slice
+  // s holds o's page, and o is sent around the allocation of x in o's
+  // exclusion bank while slice t fills u in o's presence bank. o must still
+  // be answered MISS, x must hit its allocation and u must reach slice t.
+  task automatic outside_beside_allocation(int offset, int iteration);
+    int s;
+    int t;
+    int id;
+    int outside_id;
+    int release_cycle;
+    line_t x;
+    line_t o;
+    line_t u;
+    line_t held;
+
+    s = 1 + iteration % 7;
+    t = 1 + (iteration + 3) % 7;
+    x = make_line(0, 8'hC0 + iteration, 0, 2 * (iteration % 16));
+    o = make_line(1, 8'hC0 + iteration, 0, 2 * (iteration % 16));
+    u = make_line(0, 8'hC0 + iteration, 0, 33);
+    held = make_line(0, 8'hC0 + iteration, 0, 63);
+    fill(s, o);
+    fill(0, held);
+    wait_quiet();
+
+    hold_answers[0] = 1'b1;
+
+    id = snoop(x);
+    wait_until(cycle + LATENCY + 4);
+    release_cycle = cycle + 8;
+    release_at[0].push_back(release_cycle);
+    outside_id = snoop(o, release_cycle + offset);
+    fill(t, u, release_cycle + offset - iteration % 6);
+    wait_until(release_cycle + 1);
+    hold_answers[0] = 1'b0;
+    wait_done(id);
+    wait_done(outside_id);
+    wait_quiet();
+    tick(10);
+
+    id = snoop(x, 0, 0, 1);
+    wait_done(id);
+    id = snoop(u);
+    wait_done(id);
+    evict(t, u);
+    evict(s, o);
+    evict(0, held);
+    wait_quiet();
+  endtask
+
   task automatic test_config();
     page_t base_page;
     line_t held [7];
@@ -2279,6 +2329,14 @@ module apiary_sf_tb;
     // after reset nothing is shared
     for (int i = 0; i < 7; i++)
       id = snoop(held[i]);
+    wait_quiet();
+
+    // out-of-range snoops beside an allocation and an update
+    configure_groups(5'b00001);
+    for (int offset = -3; offset <= 10; offset++)
+      outside_beside_allocation(offset, offset + 3);
+    id = config_write(0, '1);
+    id = config_write(1, '0);
     wait_quiet();
 
     // each pair, bounds inclusive, written and snooped at once
