@@ -30,13 +30,13 @@ all: final
 stamp = @mkdir -p $(@D); sha256sum $(filter-out FORCE,$^) > $@.new; cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 FORCE:
 $(BUILD)/stamps/views: flow/macro_views.py FORCE ; $(stamp)
-$(BUILD)/stamps/synth: $(RTL) flow/synth.tcl $(FLOW_COMMON) FORCE ; $(stamp)
-$(BUILD)/stamps/floorplan: flow/floorplan.tcl flow/pdn.tcl flow/taps.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
-$(BUILD)/stamps/place: flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
+$(BUILD)/stamps/synth: $(RTL) flow/synth.tcl flow/settings.tcl FORCE ; $(stamp)
+$(BUILD)/stamps/floorplan: flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/taps.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
+$(BUILD)/stamps/place: flow/place.tcl flow/pins.tcl flow/scan.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
 $(BUILD)/stamps/cts: flow/cts.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
 $(BUILD)/stamps/route: flow/route.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
-$(BUILD)/stamps/final: flow/final.tcl flow/stream.py $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
-$(ECO)/stamps/round1: eco/common.tcl eco/round1.tcl flow/stream.py $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
+$(BUILD)/stamps/final: flow/final.tcl flow/rounds.tcl flow/stream.py $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
+$(ECO)/stamps/round1: eco/common.tcl eco/round1.tcl flow/rounds.tcl flow/stream.py $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
 $(HANDOFF)/stamps/views: flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE ; $(stamp)
 
 # stages, each leaving a checkpoint in $(BUILD)
@@ -129,6 +129,8 @@ checks:
 	CHECKPOINT=6_final.odb $(OPENROAD) scripts/clock_report.tcl
 	$(OPENROAD) -db $(BUILD)/6_final.odb scripts/vt_mix.tcl
 	$(OPENROAD) scripts/review_paths.tcl
+	$(OPENROAD) -db $(BUILD)/6_final.odb scripts/check_floorplan.tcl
+	$(OPENROAD) -db $(BUILD)/6_final.odb scripts/cell_kinds.tcl
 
 clean:
 	rm -rf $(BUILD)

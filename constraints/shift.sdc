@@ -12,9 +12,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # test pins
-# Shift selects the scan inputs, opens the clock gates and bypasses the
-# reset synchronizer.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode bypasses the reset synchronizer for the whole test. scan_en
+# switches between shift and capture cycles, so it is timed as a tester input
+# below rather than held.
 set_case_analysis 1 [get_ports test_mode]
 
 # OCV
@@ -44,6 +44,8 @@ set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 
 # functional ports
 # The tester holds them during shift, and rst_n reaches the flops through the

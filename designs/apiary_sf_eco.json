@@ -23,7 +23,7 @@
   "bench": {"top": "apiary_sf_tb", "files": ["tb/sf_ref_model.sv", "tb/apiary_sf_tb.sv"], "inc": [], "data": [],
             "seconds": 40,
             "plusargs": ["+test=workload", "+test=latency", "+test=fill_race", "+test=exclusion_dup",
-                         "+test=event_starve", "+test=tracker_full", "+test=responses", "+test=config",
+                         "+test=event_starve", "+test=two_slice_starve", "+test=tracker_full", "+test=responses", "+test=config",
                          "+test=reset", "+test=random +seed=1", "+test=random +seed=2"]},
   "spec": "doc/plan.rst",
   "model": "tb/sf_ref_model.sv",

@@ -328,8 +328,8 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is fixed at RTL freeze, so it is sized from estimates and checked
-at the first placement. Utilization here is standard-cell area (taps and
+The outline is fixed at RTL freeze from the cell area that the first full
+pass measured after routing. Utilization here is standard-cell area (taps and
 buffers included, fill excluded) over core area less macro area.
 
 .. list-table::
@@ -340,34 +340,41 @@ buffers included, fill excluded) over core area less macro area.
      - Value
    * - Macro area, 16 x 16.72 x 42 um plus 8 x 8.93 x 42 um
      - 11,236 + 3,000 = 14,236 um2
-   * - Standard-cell area (estimate)
-     - 7,500 um2
-   * - Area for cells at 56%, 7,500 / 0.56
-     - 13,393 um2
-   * - Core area
-     - 27,629 um2
-   * - Core height, 4 macro rows of 42 um and a 22 um middle channel
-     - 190 um
-   * - Core width, 27,629 / 190
-     - 145 um
-   * - Outline used, 145 x 190 um, less the macros
-     - 13,314 um2 for cells, 56.3% full
-   * - Aspect ratio, height over width
-     - 1.31, about 4:3
-   * - signoff's ``utilisation_pct``, (7,500 + 14,236) / 27,550
-     - about 79%
+   * - Standard-cell area, routed (first full pass)
+     - 8,896 um2
+   * - Area for cells at 56%, 8,896 / 0.56
+     - 15,886 um2
+   * - Core area at 4:3, 15,886 + 14,236
+     - 30,122 um2, 150.3 x 200.4 um
+   * - Core width, a whole number of 0.054 um sites
+     - 2,783 sites, 150.282 um
+   * - Core height, a whole multiple of 2.16 um
+     - 93 x 2.16 = 200.880 um
+   * - Die, with 2.16 um of margin north and south for the outer rails
+     - 150.282 x 205.200 um, 30,838 um2
+   * - Outline used, less the macros
+     - 15,952 um2 for cells, 55.8% full
+   * - signoff's ``utilisation_pct``, (8,896 + 14,236) / 30,838
+     - about 75%
 
-The long sides face west and east, because the east edge carries the eight
-slice channels and a narrow block shortens the kill path from the fill pins to
-the snoop logic. Signoff's own utilization figure counts the macros as well, so
-every document says which of the two it quotes. The outline is recomputed from
-the measured cell area at RTL freeze.
+The core height is a multiple of 2.16 um because rows (0.27 um) and M4 tracks
+(0.048 um) meet there, so macros flush with the north edge keep their M4 pins
+on track. The long sides face west and east, because the east edge carries the
+eight slice channels and a narrow block shortens the kill path from the fill
+pins to the snoop logic. Signoff's own utilization figure counts the macros as
+well, so every document says which of the two it quotes.
 
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~
 
-The macros stand in four rows of 42 um. Rows 0 and 1 abut, as do rows 2 and 3,
-and the 22 um between the two pairs of rows is the middle channel. From west to
+The macros stand in four rows of 42 um. Rows 0 and 1 stack at the north edge
+and rows 2 and 3 at the south edge, and the 32.7 um between the two stacks is
+the middle channel. Stacked macros stand 0.096 um (two M4 tracks) apart. The
+lowest pin of an SRAM (``rd_out[0]``) lies 0.048 um above its bottom edge,
+and the macro below is an M4 obstruction, which as wide metal needs 0.072 um of
+spacing. The gap puts that pin 0.144 um clear, and keeps both macros of a stack
+on the M4 track grid. Abutted stacks left 12 routing markers that no route
+could clear. From west to
 east there are three facing pairs of macro columns, each with a vertical
 channel between its two columns. The macro pins are on their west side in R0,
 so the west column of a pair is placed MY and the east column R0, and both face

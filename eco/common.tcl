@@ -13,252 +13,4 @@ set clock_period 1066.7
 set change_limit 3.0
 set slvt_limit 28.0
 
-# Name, master, location and orientation of every cell but fill.
-proc placement_state {} {
-  set state [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match FILLER* $master]} continue
-    dict set state [$inst getName] [list $master {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $state
-}
-
-# Cells of the netlist, without fill and taps.
-proc netlist_cells {} {
-  lmap inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(FILLER|TAPCELL)} [[$inst getMaster] getName]]} continue
-    set inst
-  }
-}
-
-proc slvt_share {} {
-  set cells 0
-  set slvt 0
-  foreach inst [netlist_cells] {
-    if {[[$inst getMaster] isBlock]} continue
-    incr cells
-    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr slvt }
-  }
-  expr {100.0 * $slvt / $cells}
-}
-
-# Worst slack at each corner, the SLVT share and the worst paths, in ps.
-proc report_round {round stage} {
-  global eco
-  set line [format "%-8s %-6s" $round $stage]
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    append line [format "  %s setup %7.1f hold %6.1f tns %9.1f" $corner \
-      [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
-      [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
-      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]]
-  }
-  append line [format "  slvt %.2f%%" [slvt_share]]
-  puts "eco: $line"
-  set figures [open $eco/reports/${round}_figures.txt [expr {$stage eq "before" ? "w" : "a"}]]
-  puts $figures $line
-  close $figures
-
-  report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $eco/reports/${round}_${stage}_setup.rpt
-  report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded \
-    -digits 1 > $eco/reports/${round}_${stage}_hold.rpt
-}
-
-# Opens the routed database of the previous round with its extracted
-# parasitics, takes the fill out and holds the clock network.
-proc open_round {checkpoint spef} {
-  global signal_layers clock_layers routing_adjustment start_state start_cells
-  read_checkpoint $checkpoint
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-  remove_fillers
-  set start_state [placement_state]
-  set start_cells [llength [netlist_cells]]
-
-  # clock network
-  # Clock nets and the buffers that drive them are held, and no register or
-  # clock gate may take another cell, so the tree and its sinks stay exactly
-  # as built. Sinks and gates are not held, because hold repair must still
-  # put buffers in front of their data pins.
-  set_dont_use [get_lib_cells {*/SDF* */DFF* */DHL* */DLL* */ICG* */ASYNC*}]
-  set held 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    $net setDoNotTouch 1
-    foreach pin [$net getITerms] {
-      set inst [$pin getInst]
-      if {[$pin isOutputSignal] && ![string match ICG* [[$inst getMaster] getName]]} {
-        $inst setDoNotTouch 1
-        incr held
-      }
-    }
-  }
-  puts "eco: $held clock buffers held"
-
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-  global_route -start_incremental
-}
-
-# Legalizes and routes the round's changes, checks them against the limits
-# and writes the round's database, views and parasitics.
-proc finish_round {round} {
-  global eco platform start_state start_cells change_limit slvt_limit
-  set block [ord::get_db_block]
-
-  # placement of new and resized cells
-  # Every other cell is locked, so only the changed cells move.
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    set name [$inst getName]
-    if {[dict exists $start_state $name] &&
-        [lindex [dict get $start_state $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # changed instances
-  # A Vt swap in place keeps the pin shapes, so its nets keep their wires.
-  set changes {}
-  set reroute {}
-  set state [placement_state]
-  dict for {name entry} $state {
-    lassign $entry master x y orient
-    if {![dict exists $start_state $name]} {
-      lappend changes "$name added $master"
-      lappend reroute $name
-      continue
-    }
-    lassign [dict get $start_state $name] old_master old_x old_y old_orient
-    set moved [expr {$x != $old_x || $y != $old_y || $orient ne $old_orient}]
-    if {$master ne $old_master} {
-      lappend changes "$name resized $old_master $master"
-      set footprint [regsub {_ASAP7_75t_S?[LR]$} $master ""]
-      if {$moved || $footprint ne [regsub {_ASAP7_75t_S?[LR]$} $old_master ""]} {
-        lappend reroute $name
-      }
-    } elseif {$moved} {
-      lappend changes "$name moved $master"
-      lappend reroute $name
-    }
-  }
-  dict for {name entry} $start_state {
-    if {![dict exists $state $name]} {
-      lappend changes "$name removed [lindex $entry 0]"
-    }
-  }
-  set list [open $eco/${round}_changes.txt w]
-  puts $list [join $changes \n]
-  close $list
-
-  # The limit holds for the whole ECO, so earlier rounds' changes count too.
-  set changed [lmap change $changes {lindex $change 0}]
-  foreach file [glob -nocomplain $eco/round*_changes.txt] {
-    if {[file tail $file] eq "${round}_changes.txt"} continue
-    set earlier [open $file]
-    foreach change [split [read -nonewline $earlier] \n] {
-      lappend changed [lindex $change 0]
-    }
-    close $earlier
-  }
-  set changed [lsort -unique $changed]
-  set limit [expr {int($change_limit / 100.0 * $start_cells)}]
-  set line [format "%-8s changed %d this round, %d in all, limit %d (%.1f%% of %d)" \
-    $round [llength $changes] [llength $changed] $limit $change_limit $start_cells]
-  puts "eco: $line"
-  set figures [open $eco/reports/${round}_figures.txt a]
-  puts $figures $line
-  close $figures
-  if {[llength $changed] > $limit} {
-    error "eco: [llength $changed] changed instances, over the limit of $limit"
-  }
-  if {[slvt_share] > $slvt_limit} {
-    error [format "eco: SLVT at %.2f%% of cells, over %.0f%%" [slvt_share] $slvt_limit]
-  }
-
-  # wires of changed nets
-  set nets {}
-  foreach name $reroute {
-    foreach pin [[$block findInst $name] getITerms] {
-      set net [$pin getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      if {[$net getSigType] eq "CLOCK"} {
-        error "eco: $name would reroute clock net [$net getName]"
-      }
-      dict set nets [$net getName] $net
-    }
-  }
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: [dict size $nets] nets to reroute"
-
-  # The incremental global route stops on overflow that the changes leave in
-  # the macro channels, although detailed routing can clear it. It is let
-  # through here, and detailed routing must then leave no more markers than
-  # the base route.
-  global_route -end_incremental -allow_congestion
-
-  # detailed route
-  # The router can stop on a pin without an access point (DRT-1231) on a net
-  # that was never touched. That net's wires are destroyed and the route run
-  # again, which has always cleared it.
-  while {[catch {detailed_route -output_drc $eco/reports/${round}_drc.rpt -droute_end_iter 8 \
-                   -save_guide_updates -verbose 1} message]} {
-    if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $message -> inst_name term_name]} {
-      error $message
-    }
-    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
-    if {[$net getWire] eq "NULL" || [dict exists $nets [$net getName]]} {
-      error $message
-    }
-    puts "eco: no access to $inst_name/$term_name, rerouting [$net getName]"
-    odb::dbWire_destroy [$net getWire]
-    dict set nets [$net getName] $net
-  }
-  # The round may leave the markers that the base route left, no more.
-  set violations [detailed_route_num_drvs]
-  set report [open $build/reports/5_route_drc.rpt]
-  set base [regexp -all {violation type:} [read $report]]
-  close $report
-  puts "eco: $violations violations after detailed routing, $base in the base route"
-  if {$violations > $base} {
-    error "eco: detailed routing left $violations violations, see $eco/reports/${round}_drc.rpt"
-  }
-
-  # fill
-  set fillers {}
-  foreach vt {L R SL} {
-    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-  }
-  filler_placement $fillers
-  global_connect
-  check_placement -verbose
-
-  # views
-  write_db $eco/$round.odb
-  write_def $eco/$round.def
-  write_verilog -remove_cells {FILLER* TAPCELL*} $eco/$round.v
-  exec $::env(PYTHON_EXE) flow/stream.py $eco/$round.def $eco/$round.gds >@ stdout 2>@ stderr
-
-  # extracted timing
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $eco/$round.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $eco/$round.spef
-  }
-  report_round $round after
-}
+source flow/rounds.tcl

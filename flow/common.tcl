@@ -55,6 +55,7 @@ proc read_checkpoint {name} {
   # The platform leaves M8 and M9 without resistance, which stops the
   # grid analysis; these are the extraction rules' values.
   source $platform/setRC.tcl
+  set_wire_rc -signal -resistance [lindex $::signal_wire_rc 0] -capacitance [lindex $::signal_wire_rc 1]
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 
@@ -62,4 +63,17 @@ proc read_checkpoint {name} {
   set_wire_rc -clock -layer M5
 
   read_sdc constraints/func.sdc
+
+  # scan and test pins
+  # The flow repairs one mode, so scan_en and test_mode are left free here and
+  # rst_n gets the hold check that shift mode gives it. Shift paths and the
+  # reset then get hold repair, and scan_en gets a buffer tree. Their setup is
+  # timed in shift mode at the shift clock, where the tree's 0.6 ns is well
+  # inside the budget, so it is not repaired at the functional clock.
+  set outside [at_mean_arrival clk]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_input_delay {*}$outside 0.0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+  unset_path_exceptions -hold -from [get_ports rst_n]
 }

@@ -5,35 +5,15 @@ read_checkpoint 1_synth.v
 set block [ord::get_db_block]
 set site_width 0.054
 
-# measured cell area
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-
 # outline
-# The core is 4:3, taller than wide, and is sized so that the placed cells
-# fill 56% of what the macros leave. Placement adds 5% to the synthesized
-# area (taps, port buffers and repair), as measured on the first placement.
-# The height is a multiple of 2.16 um, where rows (0.27) and M4 tracks
-# (0.048) meet, so that macros flush with the north edge keep their M4 pins
-# on track.
-set utilization 0.56
-set growth 1.05
-set placed_area [expr {$cell_area * $growth}]
-set core_area [expr {$placed_area / $utilization + $macro_area}]
-set core_width [expr {sqrt($core_area * 3.0 / 4.0)}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / 2.16) * 2.16}]
-utl::report [format "cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+# Frozen at RTL freeze (see the Floorplan section of the specification): the
+# routed cells need 8,896 um2, which at 56% of the core less the macros and
+# 4:3 gives 150.3 x 200.4 um. The width is a whole number of sites and the
+# height a multiple of 2.16 um, where rows (0.27) and M4 tracks (0.048) meet,
+# so that macros flush with the north edge keep their M4 pins on track.
+set core_width [expr {2783 * $site_width}]
+set core_height [expr {93 * 2.16}]
+utl::report [format "core %.3f x %.3f um" $core_width $core_height]
 
 # The die extends 2.16 um beyond the core to the north and south, so that the
 # outermost rails lie inside it and keep their vias.
@@ -45,28 +25,32 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # macro slots
-# Four macro rows, numbered from the north: rows 0 and 1 abut the north edge,
-# rows 2 and 3 the south edge, with the middle channel between them. Each
-# column pair faces its own channel (MY to the west, R0 to the east) and
+# Four macro rows, numbered from the north: rows 0 and 1 stack at the north
+# edge, rows 2 and 3 at the south edge, with the middle channel between them.
+# Each column pair faces its own channel (MY to the west, R0 to the east) and
 # pairs meet back to back.
+# Stacked macros are 0.096 um apart (two M4 tracks). rd_out[0] lies 0.048 um
+# above an SRAM's bottom edge, and the macro below is an M4 obstruction, which
+# as wide metal needs 0.072 um. The gap puts the pin 0.144 um clear, and keeps
+# both macros of a stack on the M4 track grid.
 set macro_height 42.0
+set stack_gap 0.096
 set exclusion_width 8.93
 set presence_width 16.72
 foreach row {0 1 2 3} offset [list [expr {$core_height - $macro_height}] \
-                                  [expr {$core_height - 2 * $macro_height}] \
-                                  $macro_height 0.0] {
+                                  [expr {$core_height - 2 * $macro_height - $stack_gap}] \
+                                  [expr {$macro_height + $stack_gap}] 0.0] {
   set row_y($row) [expr {$core_y + $offset}]
 }
 
 # channel widths
-# The width left beside the macros is shared out in proportion to the cell
-# area that each channel held in the first placement (per micron of its
-# height). The plan's 14, 9, 9 and 28 um left the east channel at 64%
-# while channels B and C sat at 50%; 14, 9, 9, 33 then left channel A at 44%
-# and the east channel still at 62%, and 12, 9, 9, 35 left channel A at 40%:
-# its cells shrink with its width, since beside the exclusion columns it
-# holds little but their compares and pin access.
-set channel_share {A 9 B 9 C 9 east 38}
+# The width beside the macros is shared out in proportion to the cell area
+# that each channel needs per micron of its height. Place 3 left the channels
+# at 39% (A), 48% (B), 48% (C) and 61% (east) with shares of 9, 9, 9 and 38,
+# so channel A gives up a share and the east channel takes the 5.5 um that the
+# frozen outline adds, for about 52% there before the taller middle channel
+# takes its part.
+set channel_share {A 8 B 9 C 9 east 40}
 set share_sum 0
 foreach {channel share} $channel_share { incr share_sum $share }
 set free_width [expr {$core_width - 2 * $exclusion_width - 4 * $presence_width}]
@@ -136,8 +120,8 @@ source flow/pdn.tcl
 # carries the slices in order from the north, two beside each macro row. Clock,
 # reset and scan come in on the south edge of the east channel.
 set east_x [expr {$column_x(Q1) + $presence_width}]
-set middle_low [expr {$core_y + 2 * $macro_height}]
-set middle_high [expr {$core_y + $core_height - 2 * $macro_height}]
+set middle_low [expr {$row_y(2) + $macro_height}]
+set middle_high $row_y(1)
 set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$middle_low + 1}] [expr {$middle_high - 1}]] \
   -pin_names [get_ports {snp_*}]
 for {set slice 0} {$slice < 8} {incr slice} {
@@ -149,6 +133,7 @@ for {set slice 0} {$slice < 8} {incr slice} {
 }
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$east_x + 1}] [expr {$core_width - 1}]] \
   -pin_names [get_ports {clk rst_n scan_en test_mode scan_in* scan_out*}]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+source flow/pins.tcl
+place_block_pins
 
 write_db $build/2_floorplan.odb

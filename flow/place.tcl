@@ -15,7 +15,8 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 # the database, so every group stays on its own stretch of edge.
 set place_density 0.65
 global_placement -skip_io -density $place_density
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+source flow/pins.tcl
+place_block_pins
 
 # global placement
 # Timing-driven placement keeps the buffers its own repair adds, and those

@@ -21,8 +21,8 @@ report_tns
 # Hold reads worse on routed wires than on the placement estimate, mostly at
 # the port registers, so it is repaired again here.
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_congestion_repair.rpt
@@ -47,12 +47,13 @@ check_placement -verbose
 # longer than the global route with nothing to find.
 
 # detailed route
-# The router is stopped after eight iterations. In route 2 the count fell to
-# 20 by then and to 12 after 18, and those 12 never cleared (read_data[0] of
-# each SRAM against the macro below it in its column), while each further
-# iteration took four minutes. What is left stays for sign-off's routing check.
+# The route must reach zero markers on its own. The database is written
+# either way, so that a run with markers left can be read.
 detailed_route -output_drc $build/reports/5_route_drc.rpt -drc_report_iter_step 1 \
-  -droute_end_iter 8 -save_guide_updates -verbose 1
+  -save_guide_updates -verbose 1
 set violations [detailed_route_num_drvs]
+set markers [open $build/reports/5_route_markers.txt w]
+puts $markers $violations
+close $markers
 puts "route: $violations violations after detailed routing, see $build/reports/5_route_drc.rpt"
 write_db $build/5_route.odb

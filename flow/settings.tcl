@@ -23,8 +23,18 @@ set cts_sink_cluster_diameter 40
 set cts_leaf_span 40
 
 # timing repair
+# On the 200 worst endpoints of route 3, global-route wires read setup up to
+# 17 ps optimistic (95th percentile) and hold up to 15 ps, while the routed
+# database's own extraction matched sign-off within 0.1 ps. The margins of the
+# route stage cover the first, and the final stage repairs on extraction.
 set setup_margin 0.0
 set hold_margin 12.0
+set route_setup_margin 20.0
+set route_hold_margin 16.0
+
+# Extraction gives 35 ohm and 0.182 fF a Steiner micron on nets over 10 um,
+# against the platform's 32 ohm and 0.173 fF.
+set signal_wire_rc {3.53e-2 1.82e-1}
 set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing

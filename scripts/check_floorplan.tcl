@@ -66,6 +66,14 @@ figure "utilization (plan)" $utilization 53 59 %
 puts [format "     %-28s %8.2f%%" "utilization (with macros)" \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
+# outline
+# The core is frozen at 150.282 x 200.880 um, with 2.16 um of die north and
+# south of it.
+set die [$block getDieArea]
+figure "die area" [area $die] 0 30900 " um2"
+figure "core width" [microns [$core dx]] 150.282 150.282 " um"
+figure "core height" [microns [$core dy]] 200.880 200.880 " um"
+
 # macro columns and rows
 # Columns are told apart by their west edge, rows by their south edge; both
 # are numbered from the west and from the north.
@@ -99,6 +107,25 @@ foreach inst $macros {
   }
 }
 puts [format "     %-28s %d columns, %d rows" "macros" [llength $column_edges] [llength $row_edges]]
+
+# stacked macros
+# rd_out[0] lies 0.048 um above an SRAM's bottom edge, so the macro below must
+# stand at least 0.024 um lower for the 0.072 um wide-metal spacing on M4.
+set smallest_gap ""
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$other_box xMin] != [$box xMin] || [$other_box yMax] > [$box yMin]} continue
+    set gap [microns [expr {[$box yMin] - [$other_box yMax]}]]
+    if {$gap < 1.0 && ($smallest_gap eq "" || $gap < $smallest_gap)} { set smallest_gap $gap }
+  }
+}
+if {$smallest_gap eq ""} {
+  fail "no stacked macros found"
+} else {
+  figure "gap between stacked macros" $smallest_gap 0.024 1.0 " um"
+}
 
 # regions
 # Channels A, B and C lie between the two columns of each pair, outside the
@@ -197,7 +224,6 @@ figure "cells in macro keep-outs" $intruders 0 0
 # Each group must lie on its edge: the snoop channels on the west edge in the
 # middle channel, slice i on the east edge beside macro row i/2 with the
 # slices in order from the north, the clock, reset and test pins on the south.
-set die [$block getDieArea]
 proc pin_boxes {pattern} {
   global block
   set boxes {}
@@ -242,6 +268,36 @@ foreach pattern {clk rst_n scan_en test_mode scan_in* scan_out*} {
   incr pins [check_side $pattern south $east_edge [$die xMax]]
 }
 figure "pins checked" $pins 948 948
+
+# pins beside the straps
+# An M6 pin must keep the wide-metal spacing (0.072 um) from every M6 strap.
+set straps {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M6"} { lappend straps $wire }
+    }
+  }
+}
+set spacing [ord::microns_to_dbu 0.072]
+set crowded 0
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} continue
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "M6"} continue
+      foreach strap $straps {
+        if {[$box xMax] + $spacing > [$strap xMin] && [$box xMin] - $spacing < [$strap xMax]
+            && [$box yMax] + $spacing > [$strap yMin] && [$box yMin] - $spacing < [$strap yMax]} {
+          incr crowded
+          if {$crowded <= 5} { puts "     pin [$term getName] lies within 0.072 um of an M6 strap" }
+        }
+      }
+    }
+  }
+}
+if {![llength $straps]} { fail "no M6 straps found" }
+figure "M6 pins beside straps" $crowded 0 0
 
 # routing layers
 # Signals stay on M1 to M7: pins, and the routing range the flow left in

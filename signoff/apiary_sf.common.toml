@@ -78,13 +78,13 @@ sources.VSS = [
   ["M9", 44.200, 30.500], ["M9", 44.200, 32.500], ["M9", 44.200, 34.500], ["M9", 44.200, 36.500], ["M9", 44.200, 38.500], ["M9", 44.200, 40.500], ["M9", 44.200, 42.500], ["M9", 44.200, 44.500], ["M9", 33.400, 30.500], ["M9", 33.400, 32.500], ["M9", 33.400, 34.500], ["M9", 33.400, 36.500], ["M9", 33.400, 38.500], ["M9", 33.400, 40.500], ["M9", 33.400, 42.500], ["M9", 33.400, 44.500],
   ["M9", 44.200, 80.500], ["M9", 44.200, 82.500], ["M9", 44.200, 84.500], ["M9", 44.200, 86.500], ["M9", 44.200, 88.500], ["M9", 44.200, 90.500], ["M9", 44.200, 92.500], ["M9", 44.200, 94.500], ["M9", 33.400, 80.500], ["M9", 33.400, 82.500], ["M9", 33.400, 84.500], ["M9", 33.400, 86.500], ["M9", 33.400, 88.500], ["M9", 33.400, 90.500], ["M9", 33.400, 92.500], ["M9", 33.400, 94.500],
   ["M9", 44.200, 130.500], ["M9", 44.200, 132.500], ["M9", 44.200, 134.500], ["M9", 44.200, 136.500], ["M9", 44.200, 138.500], ["M9", 44.200, 140.500], ["M9", 44.200, 142.500], ["M9", 44.200, 144.500], ["M9", 33.400, 130.500], ["M9", 33.400, 132.500], ["M9", 33.400, 134.500], ["M9", 33.400, 136.500], ["M9", 33.400, 138.500], ["M9", 33.400, 140.500], ["M9", 33.400, 142.500], ["M9", 33.400, 144.500],
-  ["M9", 44.200, 180.500], ["M9", 44.200, 182.500], ["M9", 44.200, 184.500], ["M9", 44.200, 186.500], ["M9", 44.200, 188.500], ["M9", 44.200, 190.500], ["M9", 44.200, 192.500], ["M9", 33.400, 180.500], ["M9", 33.400, 182.500], ["M9", 33.400, 184.500], ["M9", 33.400, 186.500], ["M9", 33.400, 188.500], ["M9", 33.400, 190.500], ["M9", 33.400, 192.500],
+  ["M9", 44.200, 180.500], ["M9", 44.200, 182.500], ["M9", 44.200, 184.500], ["M9", 44.200, 186.500], ["M9", 44.200, 188.500], ["M9", 44.200, 190.500], ["M9", 44.200, 192.500], ["M9", 44.200, 194.500], ["M9", 33.400, 180.500], ["M9", 33.400, 182.500], ["M9", 33.400, 184.500], ["M9", 33.400, 186.500], ["M9", 33.400, 188.500], ["M9", 33.400, 190.500], ["M9", 33.400, 192.500], ["M9", 33.400, 194.500],
   ["M9", 87.400, 30.500], ["M9", 87.400, 32.500], ["M9", 87.400, 34.500], ["M9", 87.400, 36.500], ["M9", 87.400, 38.500], ["M9", 87.400, 40.500], ["M9", 87.400, 42.500], ["M9", 87.400, 44.500],
   ["M9", 87.400, 80.500], ["M9", 87.400, 82.500], ["M9", 87.400, 84.500], ["M9", 87.400, 86.500], ["M9", 87.400, 88.500], ["M9", 87.400, 90.500], ["M9", 87.400, 92.500], ["M9", 87.400, 94.500],
   ["M9", 87.400, 130.500], ["M9", 87.400, 132.500], ["M9", 87.400, 134.500], ["M9", 87.400, 136.500], ["M9", 87.400, 138.500], ["M9", 87.400, 140.500], ["M9", 87.400, 142.500], ["M9", 87.400, 144.500],
-  ["M9", 87.400, 180.500], ["M9", 87.400, 182.500], ["M9", 87.400, 184.500], ["M9", 87.400, 186.500], ["M9", 87.400, 188.500], ["M9", 87.400, 190.500], ["M9", 87.400, 192.500],
+  ["M9", 87.400, 180.500], ["M9", 87.400, 182.500], ["M9", 87.400, 184.500], ["M9", 87.400, 186.500], ["M9", 87.400, 188.500], ["M9", 87.400, 190.500], ["M9", 87.400, 192.500], ["M9", 87.400, 194.500],
   ["M9", 141.400, 30.500], ["M9", 141.400, 32.500], ["M9", 141.400, 34.500], ["M9", 141.400, 36.500], ["M9", 141.400, 38.500], ["M9", 141.400, 40.500], ["M9", 141.400, 42.500], ["M9", 141.400, 44.500], ["M9", 130.600, 30.500], ["M9", 130.600, 32.500], ["M9", 130.600, 34.500], ["M9", 130.600, 36.500], ["M9", 130.600, 38.500], ["M9", 130.600, 40.500], ["M9", 130.600, 42.500], ["M9", 130.600, 44.500],
   ["M9", 141.400, 80.500], ["M9", 141.400, 82.500], ["M9", 141.400, 84.500], ["M9", 141.400, 86.500], ["M9", 141.400, 88.500], ["M9", 141.400, 90.500], ["M9", 141.400, 92.500], ["M9", 141.400, 94.500], ["M9", 130.600, 80.500], ["M9", 130.600, 82.500], ["M9", 130.600, 84.500], ["M9", 130.600, 86.500], ["M9", 130.600, 88.500], ["M9", 130.600, 90.500], ["M9", 130.600, 92.500], ["M9", 130.600, 94.500],
   ["M9", 141.400, 130.500], ["M9", 141.400, 132.500], ["M9", 141.400, 134.500], ["M9", 141.400, 136.500], ["M9", 141.400, 138.500], ["M9", 141.400, 140.500], ["M9", 141.400, 142.500], ["M9", 141.400, 144.500], ["M9", 130.600, 130.500], ["M9", 130.600, 132.500], ["M9", 130.600, 134.500], ["M9", 130.600, 136.500], ["M9", 130.600, 138.500], ["M9", 130.600, 140.500], ["M9", 130.600, 142.500], ["M9", 130.600, 144.500],
-  ["M9", 141.400, 180.500], ["M9", 141.400, 182.500], ["M9", 141.400, 184.500], ["M9", 141.400, 186.500], ["M9", 141.400, 188.500], ["M9", 141.400, 190.500], ["M9", 141.400, 192.500], ["M9", 130.600, 180.500], ["M9", 130.600, 182.500], ["M9", 130.600, 184.500], ["M9", 130.600, 186.500], ["M9", 130.600, 188.500], ["M9", 130.600, 190.500], ["M9", 130.600, 192.500]
+  ["M9", 141.400, 180.500], ["M9", 141.400, 182.500], ["M9", 141.400, 184.500], ["M9", 141.400, 186.500], ["M9", 141.400, 188.500], ["M9", 141.400, 190.500], ["M9", 141.400, 192.500], ["M9", 141.400, 194.500], ["M9", 130.600, 180.500], ["M9", 130.600, 182.500], ["M9", 130.600, 184.500], ["M9", 130.600, 186.500], ["M9", 130.600, 188.500], ["M9", 130.600, 190.500], ["M9", 130.600, 192.500], ["M9", 130.600, 194.500]
 ]

@@ -52,3 +52,9 @@ min = 100
 [[goal]]
 figure = "bench_latency_cycles"
 max = 5
+
+# outline fixed at RTL freeze: 8,896 um2 of standard cells at 56% of the core
+# less the 14,236 um2 of macros, 4:3, with the row margins north and south
+[[goal]]
+figure = "die_area_um2"
+max = 30900
