@@ -33,7 +33,7 @@ $(BUILD)/stamps/views: flow/macro_views.py FORCE ; $(stamp)
 $(BUILD)/stamps/synth: $(RTL) flow/synth.tcl flow/settings.tcl FORCE ; $(stamp)
 $(BUILD)/stamps/floorplan: flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/taps.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
 $(BUILD)/stamps/place: flow/place.tcl flow/pins.tcl flow/scan.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
-$(BUILD)/stamps/cts: flow/cts.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
+$(BUILD)/stamps/cts: flow/cts.tcl flow/clone_gates.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
 $(BUILD)/stamps/route: flow/route.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
 $(BUILD)/stamps/final: flow/final.tcl flow/rounds.tcl flow/stream.py $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
 $(ECO)/stamps/round1: eco/common.tcl eco/round1.tcl flow/rounds.tcl flow/stream.py $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
@@ -118,7 +118,9 @@ signoff: final
 	for rail in VDD:0.7 VSS:0; do \
 	  python3 scripts/ir_map.py build/signoff/$(DESIGN)/ir/$${rail%:*}.voltage.csv \
 	    build/signoff/$(DESIGN)/ir_$${rail%:*}.png $${rail#*:} 0.7 || status=1; \
-	done; exit $$status
+	done; \
+	$$PYTHON_EXE scripts/layout_picture.py $(BUILD)/6_final.odb build/signoff/$(DESIGN)/layout.png || status=1; \
+	exit $$status
 
 # the project's own checks, which the command does not make: scan shift on
 # the final netlist, four-state reset of the RTL, clock tree, Vt mix and the

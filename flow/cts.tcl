@@ -18,76 +18,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# clock gate copies
+source flow/clone_gates.tcl
+
 # clock tree
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_sink_cluster_size \
   -sink_clustering_max_diameter $cts_sink_cluster_diameter -repair_clock_nets
 
-# long leaf nets
-# A last-level net wider than the span is halved across its longer side, the
-# second half going to a copy of its buffer, until every part fits.
-set dbu [$block getDbUnitsPerMicron]
-set work {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} { lappend work $net }
-}
-set splits 0
-while {[llength $work]} {
-  set net [lindex $work 0]
-  set work [lrange $work 1 end]
-  set driver ""
-  set loads {}
-  set last_level 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $iterm $x $y]
-      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set last_level 0 }
-    }
-  }
-  if {$driver eq "" || !$last_level || [llength $loads] < 2} continue
-  if {![string match BUF* [[$driver getMaster] getName]]} continue
-  set xs [lmap load $loads { lindex $load 1 }]
-  set ys [lmap load $loads { lindex $load 2 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $cts_leaf_span * $dbu} continue
-
-  set loads [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
-  set half [expr {[llength $loads] / 2}]
-  set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$splits]
-  set copy_net [odb::dbNet_create $block clknet_split_$splits]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$driver findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
-  foreach load [lrange $loads $half end] {
-    [lindex $load 0] disconnect
-    [lindex $load 0] connect $copy_net
-  }
-  foreach inst [list $driver $copy] part [list [lrange $loads 0 $half-1] [lrange $loads $half end]] {
-    set x 0
-    set y 0
-    foreach load $part {
-      incr x [lindex $load 1]
-      incr y [lindex $load 2]
-    }
-    set x [expr {$x / [llength $part]}]
-    set y [expr {$y / [llength $part]}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
-  lappend work $net $copy_net
-  incr splits
-}
-puts "cts: $splits leaf nets split"
-
 # SRAM clock leaves
-# Each macro gets a buffer beside its clock pin, driven from the net of the
-# nearest leaf of its own ungated clock, so that every macro sits one buffer
-# after the leaves. The search follows buffers only and never passes a clock
-# gate. A leaf drives registers and no further buffer.
+# Each macro gets a copy of the nearest leaf buffer of its own ungated clock,
+# driven from the same net as that leaf, and a small buffer beside its clock
+# pin after the copy. The copy stands beside the leaf, because a long wire to
+# the macro on the leaf's input net slowed the leaf's registers too, and the
+# small buffer keeps the 50 um wires off the macro's 25 fF pin (88 ps of slew
+# at the typical corner without it). A leaf serves at most two macros, as five
+# copies on one net slowed its edge to 177 ps. The search follows buffers only
+# and never passes a clock gate. A leaf drives registers and no further buffer.
 set leaf_buffers {}
 set nets [list $sram_root]
 while {[llength $nets]} {
@@ -116,34 +63,143 @@ if {![llength $leaf_buffers]} {
 }
 set sram_buffer [[ord::get_db] findMaster $cts_sram_buffer]
 set gap [expr {2 * [$block getDbUnitsPerMicron]}]
+set leaf_macros {}
 set index 0
 foreach pin $sram_clock_pins {
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
   foreach leaf $leaf_buffers {
     lassign $leaf inst x y
+    if {[dict exists $leaf_macros $inst] && [dict get $leaf_macros $inst] >= 2} continue
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $inst
       set best_distance $distance
     }
   }
-  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
-  set outline [[$pin getInst] getBBox]
-  if {$pin_x < ([$outline xMin] + [$outline xMax]) / 2} {
-    $buffer setLocation [expr {[$outline xMin] - $gap}] $pin_y
-  } else {
-    $buffer setLocation [expr {[$outline xMax] + $gap / 4}] $pin_y
-  }
+  dict incr leaf_macros $best
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$index]
+  $buffer setLocation {*}[$best getLocation]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block clknet_sram_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm Y] connect $net
+
+  set pin_buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_pin_$index]
+  set outline [[$pin getInst] getBBox]
+  if {$pin_x < ([$outline xMin] + [$outline xMax]) / 2} {
+    $pin_buffer setLocation [expr {[$outline xMin] - $gap}] $pin_y
+  } else {
+    $pin_buffer setLocation [expr {[$outline xMax] + $gap / 4}] $pin_y
+  }
+  $pin_buffer setPlacementStatus PLACED
+  [$pin_buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block clknet_sram_pin_$index]
+  $net setSigType CLOCK
+  [$pin_buffer findITerm Y] connect $net
   $pin connect $net
-  puts "cts: [[$pin getInst] getName] from [$best getName], [expr {$best_distance / double([$block getDbUnitsPerMicron])}] um away"
+  puts "cts: [[$pin getInst] getName] from beside [$best getName], [expr {$best_distance / double([$block getDbUnitsPerMicron])}] um away"
   incr index
 }
+
+# clock group balance
+# The tree builder balances the gated subtrees against the register tree only
+# on average, and whole groups of registers were left up to 80 ps apart at the
+# slow corner. A group is the registers below one clock gate, or below one
+# leaf buffer where ungated. Early groups get buffers in front of their gate or
+# leaf buffer until each is within half a buffer's delay of the target.
+proc slow_arrival {pin} {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ slow \S+ \S+ \^ \(clock prop\)} [$path tag]]} {
+        lappend times [expr {1e12 * [$path arrival]}]
+      }
+    }
+    $paths finish
+  }
+  expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}
+}
+
+proc mean {values} {
+  set sum 0.0
+  foreach value $values { set sum [expr {$sum + $value}] }
+  expr {$sum / [llength $values]}
+}
+
+set groups {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set clock_pin clk
+  } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+    set clock_pin CLK
+  } else {
+    continue
+  }
+  set net [[$inst findITerm $clock_pin] getNet]
+  if {$net eq "NULL"} continue
+  set root [[$net getFirstOutput] getInst]
+  while {[$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set root $driver
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  dict lappend groups [$root getName] [string map {\\ ""} [$inst getName]]/$clock_pin
+}
+
+estimate_parasitics -placement
+set balance_master [[ord::get_db] findMaster $clock_balance_buffer]
+set step 20.0
+set target ""
+set balance_buffers 0
+for {set pass 0} {$pass < 6} {incr pass} {
+  sta::worst_slack_cmd max
+  set means {}
+  set arrivals {}
+  dict for {root pins} $groups {
+    set times [lmap pin $pins { slow_arrival $pin }]
+    lappend arrivals {*}$times
+    dict set means $root [mean $times]
+  }
+  if {$target eq ""} {
+    set arrivals [lsort -real $arrivals]
+    set target [lindex $arrivals [expr {int($clock_balance_quantile * ([llength $arrivals] - 1))}]]
+    puts "cts: register arrival [format %.1f [lindex $arrivals 0]] to [format %.1f [lindex $arrivals end]] ps, target [format %.1f $target] ps"
+  } elseif {[llength $moved]} {
+    set shifts [lmap root $moved { expr {[dict get $means $root] - [dict get $last $root]} }]
+    set step [mean $shifts]
+  }
+  set last $means
+  set moved {}
+  dict for {root mean} $means {
+    if {$target - $mean < $step / 2} continue
+    set inst [$block findInst $root]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set buffer [odb::dbInst_create $block $balance_master clkbuf_balance_$balance_buffers]
+    set net [odb::dbNet_create $block clknet_balance_$balance_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend moved $root
+    incr balance_buffers
+  }
+  if {![llength $moved]} break
+  estimate_parasitics -placement
+}
+puts "cts: $balance_buffers buffers balance the register groups, [format %.1f $step] ps each"
+
 global_connect
 
 # constraints after the tree
