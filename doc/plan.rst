@@ -389,45 +389,50 @@ the channel. The channels are sized by the logic they hold.
      - Macros beside it
      - Holds
      - Area
-     - Density (estimate)
+     - Density, place 4
    * - channel A
-     - 14 um
+     - 7.94 um
      - exclusion banks 0 (E0) and 1 (E1), way r in row r
-     - ingress queue, range table, exclusion lookup, allocation and invalidation
-     - 2,352 um2
-     - 54%
+     - exclusion macro pin access
+     - 1,335 um2
+     - 8%
    * - channel B
-     - 9 um
+     - 8.96 um
      - presence banks 0 and 1 of slice 2r in row r
      - even-slice lookup and update
-     - 1,512 um2
-     - 50%
+     - 1,508 um2
+     - 40%
    * - channel C
-     - 9 um
+     - 8.96 um
      - presence banks 0 and 1 of slice 2r+1 in row r
      - odd-slice lookup and update
-     - 1,512 um2
-     - 50%
+     - 1,508 um2
+     - 47%
    * - east channel
-     - 28 um
+     - 39.68 um
      - none
      - slice ports, event queues, fill channel registers
-     - 5,320 um2
-     - 45%
+     - 7,970 um2
+     - 51%
    * - middle channel
-     - 22 um tall
+     - 32.88 um tall
      - none
-     - tracker, forward queue, response queues, kill and merge
-     - 2,568 um2
-     - 45%
+     - ingress queue, range table, exclusion lookup, tracker, forward queue,
+       response queues, kill and merge
+     - 3,615 um2
+     - 54%
 
-The width adds up as 2 x 8.93 + 14 = 31.9 um for pair A, 2 x 16.72 + 9 =
-42.4 um for each of pairs B and C, and 28 um for the east channel, which is
-144.7 um. The region estimates are for the function logic and come to about
-6,300 um2 of cells. The rest of the 7,500 um2 estimate is taps, hold delay
-cells, the clock tree and repair buffers, spread over every region. The east
-channel is wide because it holds the 832 port flops and the 64 event-queue
-entries of 44 bits with their read ports and window compares.
+The width beside the macros (150.282 less 2 x 8.93 and 4 x 16.72, or
+65.5 um) is shared out in proportion to the cell area that each channel
+needs per micron of its height, as measured at placement. Place 3 left the
+channels at 39%, 48%, 48% and 61% with shares of 9, 9, 9 and 38, so channel A
+gave up a share and the east channel took the 5.5 um that the frozen outline
+added. The taller middle channel then drew the ingress and exclusion logic
+out of channel A, which keeps little but the exclusion macros' pin access.
+Densities are of placed cells before the tree and repair, which add about
+eight points by routing. The east channel is wide because it holds the 832
+port flops and the 64 event-queue entries of 44 bits with their read ports
+and window compares.
 
 Channels B and C are narrower than the 14 um below which ``tapcell`` places no
 taps beside a macro, so our own tap script fills them. The floorplan check
@@ -440,7 +445,10 @@ Pins and layers
 The snoop pins sit at the west end of the middle channel. Row r's slices have
 their pins beside row r on the east edge, slice 2r to the north of slice 2r+1.
 On the east edge the 208 pins of a row share 42 um, one every 0.2 um, about
-four M4 tracks per pin. The scan and test pins are on the south edge.
+four M4 tracks per pin. The scan and test pins are on the south edge. Pins
+are kept off the stretch of west and east edge under each M6 strap pair, with
+0.2 um to spare, because an M6 pin on the track beside a strap breaks the
+wide-metal spacing.
 
 Signals are routed on M1 to M7 and cross the macros on M5 to M7. M8 and M9
 carry only power.
