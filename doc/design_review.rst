@@ -6,8 +6,9 @@ through it step by step. Every fault that could be shown is listed below with
 the change made to the plan and the test or run that covers it. Runs named
 ``+test=...`` are testbench runs. The first placement and the first full pass
 are runs of the placed and routed design. Cases R1 to R11 come from the first
-review, cases 2.1 to 2.4 from the second, and case 3.1 from the sign-off of the
-first full pass.
+review, cases 2.1 to 2.4 from the second, case 3.1 from the sign-off of the
+first full pass, and cases 3.2 to 3.4 from the review of the change made for
+3.1.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +141,69 @@ first full pass.
      - serious
      - The macro enables take the bank, tracker and answer-slot checks without
        the range hit. An out-of-range snoop with free banks reads the macros,
-       and S3 ignores its result because it has no lookup bit.
+       and S3 ignores its result because it has no lookup bit. Part of the
+       66.5 ps was the slew of the unbuffered ``scan_en`` at the enables' last
+       gate (see 3.2), so the flow now gives ``scan_en`` a buffer tree.
      - ``+test=config`` (out-of-range snoops of pages held in slices, sent
        around an allocation in their exclusion bank and an update in their
        presence bank), setup slack of the next full pass
+   * - 3.2
+     - Most of the 66.5 ps in 3.1 is slew, not the range compare. The last gate
+       of every macro enable masks it with ``scan_en``, whose net is still
+       unbuffered (9.9 ns slew at that gate's input at the slow corner, which
+       timing propagates in func mode in spite of the case analysis). The gate
+       output reaches 1.0 to 1.6 ns and the buffer after it takes 159 ps,
+       about 130 ps more than at a normal slew. The same compare misses by
+       8.4 ps at ``snoop_read_q`` of slices 5 to 7, which has no such gate, so
+       about 53 ps at 1.0667 ns. The change is needed, but the enables keep the
+       slew until ``scan_en`` has its buffer tree.
+     - minor
+     - Made. Row 3.1 names the ``scan_en`` tree, which the flow builds since
+       ``scan_en`` is left free there. The compare's own cost is the 8.4 ps at
+       ``snoop_read_q``, which the change removes with the rest of the cone.
+     - sign-off electrical check (``scan_en`` fanout, pending), setup slack of
+       the next full pass
+   * - 3.3
+     - The range hit still drives ``issue``, and with it the enable of the
+       head register's clock gate, the queue pointers, ``wait_count``, the
+       credit counter and ``s2_lookup``. In the first full pass the clock gate
+       enable had 13.1 ps at 1.111 ns, which is about -31 ps at 1.0667 ns with
+       the same 33.3 ps uncertainty, and ``wait_count`` and the credit counter
+       come to about +10 and +17 ps. The timing budgets have no row for these
+       paths, and the ECO must close them with the RTL frozen.
+     - minor
+     - Made. The timing budgets have a row for the range compare to the
+       issue decision.
+     - none before the next full pass, then its setup slack and the ECO rounds
+   * - 3.4
+     - An out-of-range snoop with free banks now reads 12 of the 24 macros
+       (one presence bank per slice and four exclusion ways), where it read
+       none before. The full-rate figures already cover this, so the grid, the
+       IR drop and the sign-off power do not move, but a stream of
+       out-of-range snoops costs about half of the 41.6 mW of macro power by
+       those figures, and the power section does not say so.
+     - minor
+     - Made. The power section says what a stream of out-of-range snoops
+       reads.
+     - none
+
+The change for 3.1 was worked through against the RTL of sf_ingress,
+sf_presence, sf_exclusion and sf_snoop_pipe. ``issue_read`` carries the same
+bank, tracker and answer-slot terms as an in-range snoop's issue, and an aged
+head is always in range, so an out-of-range read never meets an update read
+or write, an invalidation or the clearing. If it did, the update would keep
+the port, because the snoop is last in both address muxes. It loses to an
+allocation write like any snoop, and the allocation never waits for it. Its
+results leave S3 only through ``s3_forward``, which needs the lookup bit, and
+``forward_kill`` and ``forward_ways`` are used only by forwarded snoops. The
+replacement victim moves only on an allocation, the wait counter counts only
+in-range heads, configuration writes and reserved opcodes read nothing, no
+head is valid while the macros are cleared, and the wrapper still holds the
+enables off while ``scan_en`` is high. The specification, the pipeline notes
+and the interface rule state the behaviour correctly. A count of these reads
+in one ``+test=config`` run (seed 1) gave 1,355 out-of-range reads, one of
+them lost to an allocation write in its bank and five beside an update stage
+in the same presence bank, all answered MISS. One ``+test=random +seed=1``
+run gave 61 and 207. No functional fault was found, and no RTL or test change
+is needed. Cases 3.2 to 3.4 concern the stated cause, the budgets and the
+power section.

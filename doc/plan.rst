@@ -477,6 +477,11 @@ M9 with wide straps (about 1.6 um). Static IR drop is at most 3% per rail.
    * - Block power density (estimate)
      - 2 to 3 W/mm2
 
+The full-rate figures are the most that the macros can draw, one access a
+cycle each. An out-of-range snoop with free banks reads one presence bank in
+every slice and the four exclusion ways of its bank, 12 of the 24 macros, and
+discards the result, so a stream of them costs about half the macro power.
+
 Those densities are high for ASAP7, so the grid is designed for drop from the
 start. Scaling the kit's own result (2.7% at 1.6 W/mm2, one feed point per bump
 on a 50 um pitch) gives about 3.4% for this block, over the limit, which is why
@@ -531,6 +536,12 @@ registered at the pin.
    * - Bank and tracker checks to macro enable and address (S1), without
        the range compare
      - About 0.9 ns with the hold delay cells, the tightest path at 1.0667 ns
+   * - Range compare to the issue decision (S1): the head register's clock
+       gate enable, the queue pointers, the wait and credit counters and
+       ``s2_lookup``
+     - 36-bit compares of 16 pairs, their OR and the last gate of ``issue``,
+       all inside the ingress, about 0.95 ns. The clock gate enable is the
+       tightest, with its setup before the gated edge.
    * - Macro inputs, hold
      - 50 ps macro hold, derated, plus 8 ps, less the driving flop's
        clock-to-out, about 38 ps at the fast corner
