@@ -35,7 +35,7 @@ $(BUILD)/stamps/floorplan: flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/ta
 $(BUILD)/stamps/place: flow/place.tcl flow/pins.tcl flow/scan.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
 $(BUILD)/stamps/cts: flow/cts.tcl flow/clone_gates.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
 $(BUILD)/stamps/route: flow/route.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
-$(BUILD)/stamps/final: flow/final.tcl flow/rounds.tcl flow/stream.py $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
+$(BUILD)/stamps/final: flow/extract.tcl flow/final.tcl flow/rounds.tcl flow/stream.py $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
 $(ECO)/stamps/round1: eco/common.tcl eco/round1.tcl flow/rounds.tcl flow/stream.py $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
 $(HANDOFF)/stamps/views: flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE ; $(stamp)
 
@@ -69,6 +69,7 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/route $(BUILD)/4_cts.odb
 	$(ROUTE_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_route.log
 
 $(BUILD)/6_final.gds: $(BUILD)/stamps/final $(BUILD)/5_route.odb
+	$(ROUTE_RUN) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/6_extract.log
 	$(ROUTE_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
 
 # timing ECO to 937.5 MHz: rounds on the routed 900 MHz database, each

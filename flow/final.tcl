@@ -15,10 +15,7 @@ read_checkpoint 5_route.odb
 global_connect
 file mkdir $build/reports
 
-# extraction of the route
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_route.spef
+# parasitics of the route, from flow/extract.tcl
 start_round $build/5_route.spef
 report_round 6_final before
 
