@@ -20,7 +20,7 @@ SDC_FUNC    := constraints/func.sdc
 SDC_SHIFT   := constraints/shift.sdc
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 
-.PHONY: FORCE all synth floorplan gpl place cts route final bumps views eco handoff signoff checks ci-flow model bench clean
+.PHONY: FORCE all synth floorplan gpl place cts route final repair bumps views eco handoff signoff checks ci-flow model bench clean
 .DELETE_ON_ERROR:
 
 all: final
@@ -35,7 +35,8 @@ $(BUILD)/stamps/floorplan: flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/ta
 $(BUILD)/stamps/place: flow/place.tcl flow/pins.tcl flow/scan.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
 $(BUILD)/stamps/cts: flow/cts.tcl flow/clone_gates.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
 $(BUILD)/stamps/route: flow/route.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
-$(BUILD)/stamps/final: flow/extract.tcl flow/final.tcl flow/rounds.tcl flow/stream.py $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
+$(BUILD)/stamps/final: flow/final.tcl flow/stream.py $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
+$(BUILD)/stamps/repair: flow/extract.tcl flow/repair.tcl flow/rounds.tcl flow/stream.py $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
 $(ECO)/stamps/round1: eco/common.tcl eco/round1.tcl flow/rounds.tcl flow/stream.py $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
 $(HANDOFF)/stamps/views: flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE ; $(stamp)
 
@@ -69,8 +70,14 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/route $(BUILD)/4_cts.odb
 	$(ROUTE_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_route.log
 
 $(BUILD)/6_final.gds: $(BUILD)/stamps/final $(BUILD)/5_route.odb
-	$(ROUTE_RUN) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/6_extract.log
 	$(ROUTE_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
+
+# repair of setup and hold on the routed database's own extraction, with the
+# changes routed again; not yet part of the flow (see the closure run record)
+repair: $(BUILD)/6_repair.gds
+$(BUILD)/6_repair.gds: $(BUILD)/stamps/repair $(BUILD)/5_route.odb
+	$(ROUTE_RUN) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/6_extract.log
+	$(ROUTE_RUN) flow/repair.tcl 2>&1 | tee $(BUILD)/logs/6_repair.log
 
 # timing ECO to 937.5 MHz: rounds on the routed 900 MHz database, each
 # starting from the one before

@@ -1,12 +1,7 @@
-# Apiary-SF final stage: repair on the routed database, then views and
-# extracted timing
+# Apiary-SF final views and extracted timing
 
 source flow/common.tcl
 set clock_tree_built 1
-set eco $build
-set change_limit 100.0
-set slvt_limit 28.0
-source flow/rounds.tcl
 read_checkpoint 5_route.odb
 
 # supplies
@@ -15,21 +10,27 @@ read_checkpoint 5_route.odb
 global_connect
 file mkdir $build/reports
 
-# parasitics of the route, from flow/extract.tcl
-start_round $build/5_route.spef
-report_round 6_final before
+# views
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build/6_final.v
+exec $::env(PYTHON_EXE) flow/stream.py $build/6_final.def $build/6_final.gds >@ stdout 2>@ stderr
 
-# repair
-# Global-route estimates missed the extracted slack of the SRAM pins, so the
-# routed database is repaired once more on its own parasitics, hold in both
-# modes through the free scan and test pins. Only resizing and added buffers
-# are used, so that the clock tree and the registers stay as routed.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
-  -skip_pin_swap -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
-report_round 6_final repaired
-
-# route of the changes, fill, views and extraction
-finish_round 6_final
+# extracted timing
+# The platform has one set of extraction rules. The SPEF is read back for
+# each corner, since a single read leaves the fast corner a few ps off.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_final.spef
+}
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/reports/6_final_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $build/reports/6_final_hold.rpt
 report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 report_design_area

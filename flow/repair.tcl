@@ -1,0 +1,35 @@
+# Apiary-SF repair on the routed database, views and extracted timing of the
+# repaired design (6_repair)
+
+source flow/common.tcl
+set clock_tree_built 1
+set eco $build
+set change_limit 100.0
+set slvt_limit 28.0
+source flow/rounds.tcl
+read_checkpoint 5_route.odb
+
+# supplies
+# Repair buffers and fill placed during routing come without supply
+# connections in the database, so they are tied here.
+global_connect
+file mkdir $build/reports
+
+# parasitics of the route, from flow/extract.tcl
+start_round $build/5_route.spef
+report_round 6_repair before
+
+# repair
+# Global-route estimates missed the extracted slack of the SRAM pins, so the
+# routed database is repaired once more on its own parasitics, hold in both
+# modes through the free scan and test pins. Only resizing and added buffers
+# are used, so that the clock tree and the registers stay as routed.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+  -skip_pin_swap -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+report_round 6_repair repaired
+
+# route of the changes, fill, views and extraction
+finish_round 6_repair
+report_clock_skew
+report_design_area
