@@ -119,3 +119,58 @@ macro area (the plan's definition). Before the clock tree, clocks are ideal.
      - 61,370
      - 8,896
      - :doc:`03_full_pass`
+   * - place 4
+     - f0d9535
+     - placement
+     - +59.9
+     - 0
+     - -1.9
+     - not run
+     - not run
+     - 53,787
+     - 7,458
+     - :doc:`04_closure`
+   * - cts 5
+     - 3154637
+     - clock tree
+     - +0.5
+     - 0
+     - +9.6
+     - not run
+     - not run
+     - 64,700
+     - 9,218
+     - :doc:`04_closure`
+   * - route 4
+     - 3154637
+     - detailed route, converged
+     - +19.6 (GR)
+     - 0 (GR)
+     - +14.3 (GR)
+     - 0
+     - 0 router markers
+     - 65,458
+     - 9,297
+     - :doc:`04_closure`
+   * - repair 4
+     - 2255261
+     - repair on the routed database, stopped
+     - +30.3
+     - 0
+     - -1.5
+     - not run
+     - stopped on DRT-1231
+     - see record
+     - see record
+     - :doc:`04_closure`
+   * - final 4
+     - c7032ad
+     - final, sign-off
+     - +30.3
+     - 0
+     - -2.1
+     - 0
+     - 0 router markers, 0 deck markers
+     - 65,458
+     - 9,297
+     - :doc:`04_closure`

@@ -9,79 +9,89 @@ in the ASAP7 kit, with 16 presence-table SRAMs (256x64) and 8 exclusion-cache
 SRAMs (256x34), signed off at 900 MHz and taken to 937.5 MHz by a timing ECO
 on the routed database.
 
-![routed layout, run route 3](runs/route3.png)
+![routed layout, run final 4: SRAM columns in blue, cell density per 2.16 um bin, pins by side](runs/route4.png)
 
 ## Targets and results
 
-Figures are from the first full pass (runs cts 4, route 3 and the sign-off
-run of route 3, RTL of commit 353e333, flow of commit e860ba6, sign-off settings
-of commit e43da76) unless
-the Run column says otherwise. Nothing is signed off: the sign-off run ends
-SIGNOFF OPEN (24 checks passed, 4 open), with every miss listed in
-signoff/pending.
+Figures are from the closure pass at the frozen outline (runs place 4,
+cts 5, route 4 and final 4, RTL of commit 0e99146, flow of commit c7032ad)
+and its sign-off run (`signoff run signoff/apiary_sf.toml -j 12 --record`,
+settings of commit c7032ad), unless the Run column says otherwise. Nothing is
+signed off: the run ends SIGNOFF OPEN, with 26 checks passed and two open,
+each listed in signoff/pending.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, base revision | 1.111 ns | setup -66.5 ps (slow), hold -35 ps (func) and -61 ps (shift) | sign-off, route 3 |
-| Clock, ECO revision | 1.0667 ns | not run | |
+| Clock, base revision | 1.111 ns | setup +30.3 ps (slow); hold -2.1 ps (fast) at 2 SRAM inputs | sign-off, final 4 |
+| Clock, ECO revision | 1.0667 ns | ECO not run; the base reads -14.0 ps at 21 endpoints there | final 4, scripts/eco_reach.tcl |
 | Screen rate | 100% | 100% | bench, workload |
 | Latency, accepted to answer or forward | 5 cycles | 5 | bench, latency |
-| Coverage, lines and branches | 90% | 100% and 99.5% | sign-off, route 3 |
-| Mutants, all and control | 85% and 70% | 100% and 95% | sign-off, route 3 |
-| Utilization, cells over core less macros | 56% | 65.4% routed (8,896 over 13,595 um2), 55.4% placed | sign-off, route 3; place 3 |
-| Router markers | 0 | 20 | sign-off, route 3 |
-| DRC deck markers (judged rules) | 0 | 0 on 60 of 300 windows | sign-off, route 3 |
-| Clock-pin slew, typical | 60 ps | 60.9 ps (3 pins over) | sign-off, route 3 |
-| Port-register spread about the mean | 5% of the period | 37 ps | sign-off, route 3 |
-| Register clock skew (own report) | none set | 114 ps slow, 89 ps fast | route 3, make checks |
-| SLVT share of cells | 28% | 1.0% | route 3, scripts/vt_mix.tcl |
-| Static IR drop per rail | 3% | VDD 1.21%, VSS 1.37% (9.6 mV), maps below (estimate, typical-only SRAM views) | sign-off, route 3 |
-| Power at the workload (typical) | none set | 53.8 mW, 44.9 of it in the SRAMs (estimate, typical-only SRAM views) | sign-off, route 3 |
-| Placed cells (plan) | about 48,000 | 61,370 (TRACKER_ENTRIES = 16) | sign-off, route 3 |
-| Cells ceiling | 96,000 | 49,965 synthesized | sign-off, route 3 |
+| Coverage, lines and branches | 90% | 100% and 99.5% | sign-off, final 4 |
+| Mutants, all and control | 85% and 70% | 100% and 95% | sign-off, final 4 |
+| Die area | at most 30,900 um2 | 30,838 um2 (150.282 x 205.200 um) | sign-off, final 4 |
+| Utilization, cells over core less macros | 56% | 58.3% routed (9,297 over 15,952 um2), 46.7% placed | final 4, scripts/check_floorplan.tcl; place 4 |
+| Router markers | 0 | 0 | sign-off, final 4 |
+| DRC deck markers (judged rules) | 0 | 0 on 68 of 336 windows | sign-off, final 4 |
+| Slew, Liberty limit | 320 ps | 329 ps at 12 pins of one net | sign-off, final 4 |
+| Clock-pin slew, typical | 60 ps | 26.0 ps | sign-off, final 4 |
+| Port-register spread about the mean | 5% of the period | 29 ps | sign-off, final 4 |
+| Register clock skew (own report) | 50 ps (own aim) | 48.1 ps slow, 52.9 ps fast | final 4, make checks |
+| SLVT share of cells | 28% | 0.6% | final 4, scripts/vt_mix.tcl |
+| Static IR drop per rail | 3% | VDD 1.48% (10.3 mV), VSS 1.34%, maps below (estimate, typical-only SRAM views) | sign-off, final 4 |
+| Power at the workload (typical) | none set | 56.7 mW, 44.9 of it in the SRAMs (estimate, typical-only SRAM views) | sign-off, final 4 |
+| Placed cells (plan) | about 48,000 | 61,791 (TRACKER_ENTRIES = 16) | sign-off, final 4 |
+| Cells ceiling | 96,000 | 49,220 synthesized | sign-off, final 4 |
 
 Static drop in 1 um squares at the workload's power, VDD and VSS (blue none,
 red the worst), from `scripts/ir_map.py` on sign-off's node voltages:
 
-![VDD drop](runs/route3_ir_VDD.png) ![VSS drop](runs/route3_ir_VSS.png)
+![VDD drop](runs/route4_ir_VDD.png) ![VSS drop](runs/route4_ir_VSS.png)
 
 ## RTL freeze
 
-The RTL is frozen at commit 353e333 (the files under rtl/ have not changed
-since). After freeze an RTL change needs a reason from a report, a review or a
-failing test. At freeze the bench has 12 runs, all passing, with 100% of lines
-and 99.5% of branches covered and mutants caught at 100% (30 of 30) and 95%
-(19 of 20 in control logic). The one survivor, `bypass_hit` stuck at 0 in
+The RTL is frozen at commit 0e99146 (the files under rtl/ have not changed
+since). It was first frozen at commit 353e333; the one change after that
+came from the sign-off report of route 3, whose worst setup path ran from the
+range table through the range compare to the enables of all 16 presence
+SRAMs (-66.5 ps at 1.111 ns). The macro enables now leave the range compare
+out, and an out-of-range snoop with free banks reads the macros and discards
+the result (design review cases 3.1 to 3.4, reviewed by a reviewer with no
+part in the change). After freeze an RTL change needs a reason from a report,
+a review or a failing test. The bench has 12 runs, all passing, with 100% of
+lines and 99.5% of branches covered and mutants caught at 100% (30 of 30) and
+95% (19 of 20 in control logic). The one survivor, `bypass_hit` stuck at 0 in
 sf_exclusion.sv, needs a lookup displaced by an allocation of the same line,
 which the home agent's rule never lets happen.
 
-The standard-cell area of the routed design is 8,896 um2 (taps and buffers
-included, fill excluded; sign-off of route 3), against the 7,500 um2 that the
-outline was sized for, so the present core of 144.8 x 192.2 um is 65.4% full
-by the plan's definition. At 56%, that area needs 15,886 um2 for cells and,
-with the 14,236 um2 of macros, a core of 30,123 um2, which at 4:3 is 150.3 um
-wide and 200.4 um tall. That outline is the die area goal from the freeze on,
-and the next pass moves to it.
+The outline was fixed at the first freeze from the routed cell area of route
+3 (8,896 um2, taps and buffers included, fill excluded): at 56% and 4:3 the
+core is 150.282 x 200.880 um, a die of 30,838 um2 against the goal of at most
+30,900 um2. The outline did not move with the RTL change.
 
 ## Status
 
 Closed: the specification and interface, the RTL (frozen), the testbench
 (12 runs), the protocol models (every finding resolved, doc/protocol_models.rst),
-placement on the designed floorplan, the clock tree (one slew miss),
-routing to 20 markers, GDS, the full sign-off run, and CI through global
-placement.
+the frozen outline with its SRAM gaps and pin rules, placement, the clock
+tree (register skew 48 ps slow), routing to zero markers, setup at 1.111 ns,
+GDS, IR drop, the full sign-off run, and CI through global placement.
 
 Open:
-- Timing at 1.111 ns: setup misses by 66.5 ps on the S1 path from the range
-  table to the presence SRAMs, and hold by 35 ps (scan input) and 61 ps
-  (rst_n in shift mode) on port paths. These are to be repaired on the routed
-  database.
-- scan_en is one unbuffered net of 8,936 pins (slew far over the limit).
-- Clock-pin slew is 60.9 ps at three pins against 60 ps.
-- Routing leaves 20 markers, 12 of them because the SRAM stacks have no gap
-  below rd_out[0]. Both need the new floorplan.
-- The outline must grow to the die area goal above (65.4% full, not 56%).
+- Hold misses by 2.1 ps at the fast corner at two inputs of one exclusion
+  SRAM, and one net's 12 pins are 9 ps over the 320 ps slew limit. Both need
+  the repair on the routed database (`make repair`), which is written but
+  stopped on a router error (DRT-1231) in its incremental route and is not
+  yet part of `make signoff`.
+- The middle channel is 68.4% full against the floorplan check's 68.3%
+  (ten points over the block), although it routed clean.
+- The register skew at the fast corner is 52.9 ps against our aim of 50 ps.
+- `make signoff` has not been run from an empty build folder with this flow;
+  final 4 was built through make stage by stage in the existing folder.
 - The ECO revision at 937.5 MHz and the hand-off views are not run yet.
+
+The locked setup uncertainty for `clk` is a fixed 33.3 ps, while the
+requirements ask for 3% of the period; the functional SDC takes the larger
+of the two, so the base keeps 33.3 ps and the ECO revision 33.3 ps too.
 
 Every miss stands in signoff/pending with its figure and cause. The block is
 flat, so sign-off's levels check does not apply and its timing is the flat
@@ -98,15 +108,16 @@ KLayout's Python module, and the ASAP7 platform of OpenROAD-flow-scripts in
 |---|---|
 | `make ci` | the test command: specification lock, bench and mutants, the flow through global placement, early constraint checks, floorplan check |
 | `make place`, `make route`, `make final` | the flow up to each stage, with a checkpoint per stage in build/apiary_sf |
+| `make repair` | setup and hold repair on the routed database's own extraction, with the changes routed again (not yet part of the flow) |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own checks |
 | `make eco` | the timing ECO rounds on the routed database, to 937.5 MHz |
 | `make handoff` | GDS, netlist, LEF, Liberty, SPEF and SDC of both revisions |
-| `make checks` | the project's own checks: scan shift, four-state reset, clock tree, Vt mix, design-review paths |
+| `make checks` | the project's own checks: scan shift, four-state reset, clock tree, Vt mix, design-review paths, floorplan, cells by kind |
 | `make model` | the Murphi protocol models (outside CI) |
 
 Placement and the clock tree run at 4 threads and routing at 12, whatever
-THREADS says, so that a run repeats. A full build takes about 2.5 hours, most
-of it in detailed routing, and 25 GB of memory.
+THREADS says, so that a run repeats. A full build takes about 2.5 hours, 1 hour 43 minutes of it in detailed
+routing, and 25 GB of memory.
 
 build/ should be a link to a folder outside the checkout (for example under
 /var/cache), so that a new checkout starts empty but keeps long results.
