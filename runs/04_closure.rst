@@ -182,9 +182,13 @@ patches from the wires in memory, and its incremental route then met
 own the route started clean but stopped after 18 minutes (2,210 markers at
 90% of its first iteration) on DRT-1231, a register D pin without an access
 point, and the retry that destroys such a net's wires did not match, since
-the error that the router raises carries only its code. The stage is left
-out of ``make signoff`` until both are handled, and final 4 is the route
-itself.
+the error that the router raises carries only its code. A second attempt that also destroyed the wires of
+every net on a cell within a row of a change (1,334 more nets) stopped at the
+same place on the same pin (``g_slice[2].u_events.entry_addr[175]/D``), so
+that pin has no access point left at all once the changes are placed, and
+the cause lies in the placement of the changes rather than in old wires. The
+stage is left out of ``make signoff`` until that is found, and final 4 is
+the route itself.
 
 Sign-off
 --------
