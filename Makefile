@@ -11,6 +11,11 @@ OPENROAD    = openroad -no_init -no_splash -threads $(THREADS) -exit
 PLACE_RUN   := THREADS=4 openroad -no_init -no_splash -threads 4 -exit
 ROUTE_RUN   := THREADS=12 openroad -no_init -no_splash -threads 12 -exit
 YOSYS       := yosys -q
+SIGNOFF_CORES ?= 12
+# clocks of the two revisions (ps), and the ECO's last round
+BASE_PERIOD := 1111.0
+ECO_PERIOD  := 1066.7
+ECO_LAST    := $(ECO)/round1
 export DESIGN BUILD THREADS
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -20,7 +25,7 @@ SDC_FUNC    := constraints/func.sdc
 SDC_SHIFT   := constraints/shift.sdc
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 
-.PHONY: FORCE all synth floorplan gpl place cts route final repair bumps views eco handoff signoff checks ci-flow model bench clean
+.PHONY: FORCE all synth floorplan gpl place cts route final bumps views eco handoff signoff checks ci-flow model bench clean
 .DELETE_ON_ERROR:
 
 all: final
@@ -35,8 +40,7 @@ $(BUILD)/stamps/floorplan: flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/ta
 $(BUILD)/stamps/place: flow/place.tcl flow/pins.tcl flow/scan.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
 $(BUILD)/stamps/cts: flow/cts.tcl flow/clone_gates.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
 $(BUILD)/stamps/route: flow/route.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
-$(BUILD)/stamps/final: flow/final.tcl flow/stream.py $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
-$(BUILD)/stamps/repair: flow/extract.tcl flow/repair.tcl flow/rounds.tcl flow/stream.py $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
+$(BUILD)/stamps/final: flow/extract.tcl flow/repair.tcl flow/rounds.tcl flow/stream.py $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
 $(ECO)/stamps/round1: eco/common.tcl eco/round1.tcl flow/rounds.tcl flow/stream.py $(FLOW_COMMON) $(SDC_FUNC) FORCE ; $(stamp)
 $(HANDOFF)/stamps/views: flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE ; $(stamp)
 
@@ -69,19 +73,15 @@ $(BUILD)/4_cts.odb: $(BUILD)/stamps/cts $(BUILD)/3_place.odb
 $(BUILD)/5_route.odb: $(BUILD)/stamps/route $(BUILD)/4_cts.odb
 	$(ROUTE_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_route.log
 
+# The final stage repairs setup, hold and slew once more on the routed
+# database's own extraction, routes the changes and writes the views.
 $(BUILD)/6_final.gds: $(BUILD)/stamps/final $(BUILD)/5_route.odb
-	$(ROUTE_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
-
-# repair of setup and hold on the routed database's own extraction, with the
-# changes routed again; not yet part of the flow (see the closure run record)
-repair: $(BUILD)/6_repair.gds
-$(BUILD)/6_repair.gds: $(BUILD)/stamps/repair $(BUILD)/5_route.odb
 	$(ROUTE_RUN) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/6_extract.log
-	$(ROUTE_RUN) flow/repair.tcl 2>&1 | tee $(BUILD)/logs/6_repair.log
+	$(ROUTE_RUN) flow/repair.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
 
 # timing ECO to 937.5 MHz: rounds on the routed 900 MHz database, each
 # starting from the one before
-eco: $(ECO)/round1.gds
+eco: $(ECO_LAST).gds
 
 $(ECO)/round1.gds: $(ECO)/stamps/round1 $(BUILD)/6_final.gds
 	mkdir -p $(ECO)/logs
@@ -103,10 +103,10 @@ endef
 handoff: $(HANDOFF)/base/views.done $(HANDOFF)/eco/views.done
 
 $(HANDOFF)/base/views.done: $(HANDOFF)/stamps/views $(BUILD)/6_final.gds
-	$(call handoff_views,base,$(BUILD)/6_final,1111.0)
+	$(call handoff_views,base,$(BUILD)/6_final,$(BASE_PERIOD))
 
-$(HANDOFF)/eco/views.done: $(HANDOFF)/stamps/views $(ECO)/round1.gds
-	$(call handoff_views,eco,$(ECO)/round1,1066.7)
+$(HANDOFF)/eco/views.done: $(HANDOFF)/stamps/views $(ECO_LAST).gds
+	$(call handoff_views,eco,$(ECO_LAST),$(ECO_PERIOD))
 
 # global placement only, for CI: fails on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or an unconnected supply
@@ -118,29 +118,42 @@ $(BUILD)/3_gpl.odb: $(BUILD)/stamps/place $(BUILD)/2_floorplan.odb
 bumps: $(BUILD)/2_floorplan.odb
 	$(OPENROAD) flow/bumps.tcl
 
-# The own checks and the drop maps are made whatever the verdict, which is
-# the target's exit status.
-signoff: final
-	signoff run signoff/$(DESIGN).toml; status=$$?; \
-	$(MAKE) checks || status=1; \
-	for rail in VDD:0.7 VSS:0; do \
-	  python3 scripts/ir_map.py build/signoff/$(DESIGN)/ir/$${rail%:*}.voltage.csv \
-	    build/signoff/$(DESIGN)/ir_$${rail%:*}.png $${rail#*:} 0.7 || status=1; \
+# Both revisions are signed off, each at its own clock. The own checks, the
+# drop maps and the layout pictures are made whatever the verdicts; the
+# target's exit status fails on any miss.
+signoff: final eco
+	status=0; \
+	for config in $(DESIGN) $(DESIGN)_eco; do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) || status=1; \
+	  for rail in VDD:0.7 VSS:0; do \
+	    python3 scripts/ir_map.py build/signoff/$$config/ir/$${rail%:*}.voltage.csv \
+	      build/signoff/$$config/ir_$${rail%:*}.png $${rail#*:} 0.7 || status=1; \
+	  done; \
 	done; \
+	$(MAKE) checks REVISION=base || status=1; \
+	$(MAKE) checks REVISION=eco || status=1; \
 	$$PYTHON_EXE scripts/layout_picture.py $(BUILD)/6_final.odb build/signoff/$(DESIGN)/layout.png || status=1; \
+	$$PYTHON_EXE scripts/layout_picture.py $(ECO_LAST).odb build/signoff/$(DESIGN)_eco/layout.png || status=1; \
 	exit $$status
 
-# the project's own checks, which the command does not make: scan shift on
-# the final netlist, four-state reset of the RTL, clock tree, Vt mix and the
-# paths that the design review named
+# the project's own checks, which the command does not make, on one revision
+# (REVISION=base or eco): scan shift on its netlist, four-state reset of the
+# RTL, clock tree, Vt mix, the paths that the design review named, the
+# floorplan and cells by kind
+REVISION    ?= base
+CHECK_DB     = $(if $(filter eco,$(REVISION)),$(ECO_LAST),$(BUILD)/6_final)
+CHECK_PERIOD = $(if $(filter eco,$(REVISION)),$(ECO_PERIOD),$(BASE_PERIOD))
+# Every check runs whatever the one before gave; the target fails if any did.
 checks:
-	scripts/scan_shift.sh $(BUILD)/6_final.v $(BUILD)/scan_chains.txt
-	scripts/four_state.sh
-	CHECKPOINT=6_final.odb $(OPENROAD) scripts/clock_report.tcl
-	$(OPENROAD) -db $(BUILD)/6_final.odb scripts/vt_mix.tcl
-	$(OPENROAD) scripts/review_paths.tcl
-	$(OPENROAD) -db $(BUILD)/6_final.odb scripts/check_floorplan.tcl
-	$(OPENROAD) -db $(BUILD)/6_final.odb scripts/cell_kinds.tcl
+	status=0; \
+	scripts/scan_shift.sh $(CHECK_DB).v $(BUILD)/scan_chains.txt || status=1; \
+	scripts/four_state.sh || status=1; \
+	CHECKPOINT=$(CHECK_DB).odb PERIOD=$(CHECK_PERIOD) $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	$(OPENROAD) -db $(CHECK_DB).odb scripts/vt_mix.tcl || status=1; \
+	CHECKPOINT=$(CHECK_DB).odb PERIOD=$(CHECK_PERIOD) $(OPENROAD) scripts/review_paths.tcl || status=1; \
+	$(OPENROAD) -db $(CHECK_DB).odb scripts/check_floorplan.tcl || status=1; \
+	$(OPENROAD) -db $(CHECK_DB).odb scripts/cell_kinds.tcl || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

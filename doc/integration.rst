@@ -107,3 +107,41 @@ pitch and the pad positions, and share out the 3% static drop budget between
 the chip grid and the block, since their drops add. Signals use M1 to M7 only,
 so the chip may route over the block on M8 and M9 only where its own power
 mesh allows.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each revision (base at 1.111 ns, ECO at
+1.0667 ns) from its routed database into build/handoff/base and
+build/handoff/eco. They are generated, never kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Contents and how it is made
+   * - ``apiary_sf.gds``
+     - The layout with the cells' layouts merged, as signed off.
+   * - ``apiary_sf.v``
+     - The routed netlist, without fill and taps.
+   * - ``apiary_sf.lef``
+     - Abstract: signal pins on their layers at the edges, VDD and VSS as
+       pins with every strap shape (M1, M2, M6, M8, M9), and obstructions over
+       the whole block on M1 to M7. M8 and M9 carry only the supply mesh,
+       whose shapes are the supply pins, so the chip may cross the block there
+       between the straps.
+   * - ``apiary_sf_slow.lib``, ``apiary_sf_fast.lib``
+     - Timing models from the routed database and its own extraction, each
+       written in an OpenROAD session that loads only that corner's
+       libraries, since with both loaded the fast model takes the slow
+       clock-to-output. They are written from the functional constraints
+       without the input driving cell, which would otherwise be counted into
+       every arc.
+   * - ``apiary_sf_slow.spef``, ``apiary_sf_fast.spef``
+     - The extraction of the routed database. The kit has one set of
+       extraction rules, so both hold the same parasitics.
+   * - ``apiary_sf_func.sdc``, ``apiary_sf_shift.sdc``
+     - The constraints of each mode as the block was signed off, written out
+       port by port. Port budgets refer to a register clock pin next to the
+       port, which stands for the mean clock arrival.

@@ -37,7 +37,32 @@ if {$view in {func shift}} {
   read_sdc constraints/$view.sdc
   write_sdc -no_timestamp $out/${design}_$view.sdc
   if {$view eq "func"} {
+    # Above M7 there is only the power mesh, whose shapes are the supply
+    # pins, and the Vt implants are no routing layers: the obstructions are
+    # kept on M1 to M7 only.
     write_abstract_lef -bloat_occupied_layers $out/$design.lef
+    set file [open $out/$design.lef]
+    set lines [split [read -nonewline $file] \n]
+    close $file
+    set kept {}
+    set in_obs 0
+    set keep 1
+    foreach line $lines {
+      if {[string trim $line] eq "OBS"} {
+        set in_obs 1
+      } elseif {$in_obs && [string trim $line] eq "END"} {
+        set in_obs 0
+        set keep 1
+      } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        set keep [regexp {^M[1-7]$} $layer]
+      }
+      if {$keep} {
+        lappend kept $line
+      }
+    }
+    set file [open $out/$design.lef w]
+    puts $file [join $kept \n]
+    close $file
   }
   exit
 }

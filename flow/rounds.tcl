@@ -101,7 +101,15 @@ proc start_round {spef} {
 # Legalizes and routes the round's changes, checks them against the limits
 # and writes the round's database, views and parasitics.
 proc finish_round {round} {
-  global build eco platform start_state start_cells change_limit slvt_limit
+  place_changes
+  set reroute [count_changes $round]
+  route_changes $round $reroute
+  write_round $round
+}
+
+# Legalizes new and resized cells around the others, which stay put.
+proc place_changes {} {
+  global start_state
   set block [ord::get_db_block]
 
   # placement of new and resized cells
@@ -121,9 +129,17 @@ proc finish_round {round} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+}
 
+# Lists the round's changed instances, checks them against the limits and
+# returns the cells whose nets must be routed again.
+proc count_changes {round} {
+  global eco start_state start_cells change_limit slvt_limit
+  set block [ord::get_db_block]
   # changed instances
-  # A Vt swap in place keeps the pin shapes, so its nets keep their wires.
+  # Each instance gets one kind: added, moved (whatever else changed),
+  # resized (another footprint in place) or swapped (another Vt in place). A
+  # swap keeps the pin shapes, so its nets keep their wires.
   set changes {}
   set reroute {}
   set state [placement_state]
@@ -135,16 +151,15 @@ proc finish_round {round} {
       continue
     }
     lassign [dict get $start_state $name] old_master old_x old_y old_orient
-    set moved [expr {$x != $old_x || $y != $old_y || $orient ne $old_orient}]
-    if {$master ne $old_master} {
-      lappend changes "$name resized $old_master $master"
-      set footprint [regsub {_ASAP7_75t_S?[LR]$} $master ""]
-      if {$moved || $footprint ne [regsub {_ASAP7_75t_S?[LR]$} $old_master ""]} {
-        lappend reroute $name
-      }
-    } elseif {$moved} {
-      lappend changes "$name moved $master"
+    set footprint [regsub {_ASAP7_75t_S?[LR]$} $master ""]
+    if {$x != $old_x || $y != $old_y || $orient ne $old_orient} {
+      lappend changes "$name moved $old_master $master"
       lappend reroute $name
+    } elseif {$footprint ne [regsub {_ASAP7_75t_S?[LR]$} $old_master ""]} {
+      lappend changes "$name resized $old_master $master"
+      lappend reroute $name
+    } elseif {$master ne $old_master} {
+      lappend changes "$name swapped $old_master $master"
     }
   }
   dict for {name entry} $start_state {
@@ -156,30 +171,46 @@ proc finish_round {round} {
   puts $list [join $changes \n]
   close $list
 
-  # The limit holds for the whole ECO, so earlier rounds' changes count too.
-  set changed [lmap change $changes {lindex $change 0}]
-  foreach file [glob -nocomplain $eco/round*_changes.txt] {
-    if {[file tail $file] eq "${round}_changes.txt"} continue
+  # The limit on moves holds for the whole ECO, so earlier rounds count too.
+  # A removed instance counts as moved.
+  set kinds [dict create added 0 moved 0 resized 0 swapped 0 removed 0]
+  set moved {}
+  foreach file [lsort [glob $eco/round*_changes.txt $eco/${round}_changes.txt]] {
     set earlier [open $file]
     foreach change [split [read -nonewline $earlier] \n] {
-      lappend changed [lindex $change 0]
+      lassign $change name kind
+      if {$kind in {moved removed}} {
+        lappend moved $name
+      }
     }
     close $earlier
   }
-  set changed [lsort -unique $changed]
+  foreach change $changes {
+    dict incr kinds [lindex $change 1]
+  }
+  set moved [lsort -unique $moved]
   set limit [expr {int($change_limit / 100.0 * $start_cells)}]
-  set line [format "%-8s changed %d this round, %d in all, limit %d (%.1f%% of %d)" \
-    $round [llength $changes] [llength $changed] $limit $change_limit $start_cells]
+  set line [format "%-8s added %d, moved %d, resized %d, swapped %d, removed %d; moved in all rounds %d of %d instances (%.2f%%, limit %.1f%%)" \
+    $round {*}[dict values $kinds] [llength $moved] $start_cells \
+    [expr {100.0 * [llength $moved] / $start_cells}] $change_limit]
   puts "eco: $line"
   set figures [open $eco/reports/${round}_figures.txt a]
   puts $figures $line
   close $figures
-  if {[llength $changed] > $limit} {
-    error "eco: [llength $changed] changed instances, over the limit of $limit"
+  if {[llength $moved] > $limit} {
+    error "eco: [llength $moved] moved instances, over the limit of $limit"
   }
   if {[slvt_share] > $slvt_limit} {
     error [format "eco: SLVT at %.2f%% of cells, over %.0f%%" [slvt_share] $slvt_limit]
   }
+  return $reroute
+}
+
+# Routes the nets of the changed cells again, to no more markers than the
+# base route left.
+proc route_changes {round reroute} {
+  global build eco
+  set block [ord::get_db_block]
 
   # wires of changed nets
   set nets {}
@@ -206,22 +237,57 @@ proc finish_round {round} {
   # the base route.
   global_route -end_incremental -allow_congestion
 
+  # every wire
+  # On a routed database the detailed router reroutes the whole block in its
+  # first iteration whatever changed, and then does not converge: the
+  # unchanged route 4 read back and routed again stood at 2,395 markers and a
+  # pin without access point (DRT-1231) after that iteration, with or without
+  # the wires read anew from the DEF, and the first repair's route went from
+  # 5,179 to 7,646 markers in three iterations. So every wire is taken out and
+  # the block is routed again from the guides of the base route, which is
+  # how the base route converged; the changed nets have new guides from the
+  # incremental global route.
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  # Fill goes in ahead of routing, as in the base route.
+  place_fill
+
   # detailed route
   # The router can stop on a pin without an access point (DRT-1231) on a net
-  # that was never touched. That net's wires are destroyed and the route run
-  # again, which has always cleared it.
-  while {[catch {detailed_route -output_drc $eco/reports/${round}_drc.rpt \
-                   -save_guide_updates -verbose 1} message]} {
-    if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $message -> inst_name term_name]} {
+  # that was never touched. The error reaches Tcl as its number only, so the
+  # router's output is kept to name the pin; that net's wires are destroyed
+  # and the route run again.
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $eco/reports/${round}_drc.rpt \
+                         -save_guide_updates -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$pins eq ""} {
       error $message
     }
-    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
-    if {[$net getWire] eq "NULL" || [dict exists $nets [$net getName]]} {
-      error $message
+    set fresh 0
+    foreach {line pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: $message at $pin, which is not in the database"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      if {[$net getWire] eq "NULL"} continue
+      puts "eco: no access point at $pin, rerouting [$net getName]"
+      odb::dbWire_destroy [$net getWire]
+      dict set nets [$net getName] $net
+      incr fresh
     }
-    puts "eco: no access to $inst_name/$term_name, rerouting [$net getName]"
-    odb::dbWire_destroy [$net getWire]
-    dict set nets [$net getName] $net
+    if {!$fresh} {
+      error "eco: $message, at pins whose nets are already being rerouted"
+    }
   }
   # The round may leave the markers that the base route left, no more.
   set violations [detailed_route_num_drvs]
@@ -230,16 +296,25 @@ proc finish_round {round} {
   close $report
   puts "eco: $violations violations after detailed routing, $base in the base route"
   if {$violations > $base} {
-    error "eco: detailed routing left $violations violations, see $eco/reports/${round}_drc.rpt"
+    write_db $eco/${round}_markers.odb
+    error "eco: detailed routing left $violations violations, see $eco/reports/${round}_drc.rpt and $eco/${round}_markers.odb"
   }
+}
 
-  # fill
+# Fill in every free site, one flavour for each Vt, since the filler must
+# match its neighbours' implant.
+proc place_fill {} {
   set fillers {}
   foreach vt {L R SL} {
     lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
   }
   filler_placement $fillers
   global_connect
+}
+
+# Writes the round's database, views and extracted timing.
+proc write_round {round} {
+  global eco platform
   check_placement -verbose
 
   # views

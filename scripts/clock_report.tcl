@@ -29,13 +29,19 @@ proc fail {message} {
 }
 
 source flow/common.tcl
-foreach file [list $build/$checkpoint $sdc] {
+# CHECKPOINT names a file in $build, or a path (the ECO revision's round);
+# PERIOD sets the clock of that revision.
+set db [expr {[file dirname $checkpoint] eq "." ? "$build/$checkpoint" : $checkpoint}]
+if {[info exists ::env(PERIOD)]} {
+  set clock_period $::env(PERIOD)
+}
+foreach file [list $db $sdc] {
   if {![file exists $file]} {
     puts "clock_report: FAIL, $file is missing"
     exit 1
   }
 }
-read_db $build/$checkpoint
+read_db $db
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
@@ -43,7 +49,7 @@ set block [ord::get_db_block]
 # parasitics
 # A routed database must come with the SPEF that the final stage extracted
 # from it. Before routing the placement estimate is all there is.
-set spef $build/[file rootname $checkpoint].spef
+set spef [file rootname $db].spef
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -51,7 +57,7 @@ foreach net [$block getNets] {
     break
   }
 }
-if {[file exists $spef] && [file mtime $spef] >= [file mtime $build/$checkpoint]} {
+if {[file exists $spef] && [file mtime $spef] >= [file mtime $db]} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }

@@ -8,9 +8,16 @@ foreach {name value} {DESIGN apiary_sf BUILD build/apiary_sf THREADS 4} {
 }
 source flow/common.tcl
 set clock_tree_built 1
-read_checkpoint 6_final.odb
+# CHECKPOINT is the routed database, 6_final.odb in $build unless a path
+# names another (the ECO revision's round); PERIOD sets that revision's clock.
+set db [expr {[info exists ::env(CHECKPOINT)] ? $::env(CHECKPOINT) : "$build/6_final.odb"}]
+if {[info exists ::env(PERIOD)]} {
+  set clock_period $::env(PERIOD)
+}
+set build [file dirname $db]
+read_checkpoint [file tail $db]
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_final.spef
+  read_spef -corner $corner [file rootname $db].spef
 }
 set failures 0
 
