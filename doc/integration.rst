@@ -50,7 +50,7 @@ Pins and budgets
 
 Budgets are measured from the mean clock arrival at the block's registers,
 which the chip's clock tree must balance to. Every port is registered next to
-its pin behind a buffer, and the port registers of final 4 lie within 29 ps
+its pin behind a buffer, and the port registers of final 7 lie within 38 ps
 of that mean at the slow corner. Pins are on M4 and M6 (west and east) and
 M5 and M7 (south), and keep off the stretches of edge under the block's M6
 strap pairs.
@@ -100,7 +100,7 @@ on the M8 and M9 mesh. The IR drop figures assume each rail's bumps on a 50 um
 pitch over the block (12 a rail, in a checkerboard starting 12.5 um in),
 each modelled by its pad footprint on M9; flow/bumps.tcl gives the points.
 At the workload's power (56.7 mW, typical) the block's own static drop is
-1.48% on VDD and 1.34% on VSS (final 4), about half of the 3% limit. The
+1.48% on VDD and 1.34% on VSS (final 7), about half of the 3% limit. The
 SRAMs have only a typical timing view and no power view beyond a fixed
 figure, so every SRAM path's slack, the power and the drop are estimates. The chip owner must confirm the bump
 pitch and the pad positions, and share out the 3% static drop budget between

@@ -174,3 +174,25 @@ macro area (the plan's definition). Before the clock tree, clocks are ideal.
      - 65,458
      - 9,297
      - :doc:`04_closure`
+   * - final 5
+     - on d2ec2d0, uncommitted
+     - final stage, routing the changes, stopped
+     - +30.3
+     - 0
+     - +12.0 (flow)
+     - not run
+     - 7,646 after 3 iterations
+     - see record
+     - see record
+     - :doc:`05_final_stage`
+   * - final 7
+     - 8d25ffc
+     - final, sign-off
+     - +31.3
+     - 0
+     - +8.7
+     - 0
+     - 0 router markers, 0 deck markers
+     - 65,558
+     - 9,308
+     - :doc:`05_final_stage`

@@ -9,43 +9,44 @@ in the ASAP7 kit, with 16 presence-table SRAMs (256x64) and 8 exclusion-cache
 SRAMs (256x34), signed off at 900 MHz and taken to 937.5 MHz by a timing ECO
 on the routed database.
 
-![routed layout, run final 4: SRAM columns in blue, cell density per 2.16 um bin, pins by side](runs/route4.png)
+![routed layout, run final 7: SRAM columns in blue, cell density per 2.16 um bin, pins by side](runs/final7.png)
 
 ## Targets and results
 
-Figures are from the closure pass at the frozen outline (runs place 4,
-cts 5, route 4 and final 4, RTL of commit 0e99146, flow of commit c7032ad)
-and its sign-off run (`signoff run signoff/apiary_sf.toml -j 12 --record`,
-settings of commit c7032ad), unless the Run column says otherwise. Nothing is
-signed off: the run ends SIGNOFF OPEN, with 26 checks passed and two open,
-each listed in signoff/pending.
+Base revision (900 MHz): **SIGNOFF PASS**, 28 checks passed, in the sign-off
+run of final 7 (`signoff run signoff/apiary_sf.toml -j 10 --record`, flow and
+settings of commit 8d25ffc, figures in runs/signoff.csv). Final 7 is route 4
+(commit 3154637's flow) taken through the final stage of commit 8d25ffc in
+the existing build folder; a `make signoff` from a clean checkout has not
+been run yet. ECO revision (937.5 MHz): not run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, base revision | 1.111 ns | setup +30.3 ps (slow); hold -2.1 ps (fast) at 2 SRAM inputs | sign-off, final 4 |
-| Clock, ECO revision | 1.0667 ns | ECO not run; the base reads -14.0 ps at 21 endpoints there | final 4, scripts/eco_reach.tcl |
-| Screen rate | 100% | 100% | bench, workload |
-| Latency, accepted to answer or forward | 5 cycles | 5 | bench, latency |
-| Coverage, lines and branches | 90% | 100% and 99.5% | sign-off, final 4 |
-| Mutants, all and control | 85% and 70% | 100% and 95% | sign-off, final 4 |
-| Die area | at most 30,900 um2 | 30,838 um2 (150.282 x 205.200 um) | sign-off, final 4 |
-| Utilization, cells over core less macros | 56% | 58.3% routed (9,297 over 15,952 um2), 46.7% placed | final 4, scripts/check_floorplan.tcl; place 4 |
-| Router markers | 0 | 0 | sign-off, final 4 |
-| DRC deck markers (judged rules) | 0 | 0 on 68 of 336 windows | sign-off, final 4 |
-| Slew, Liberty limit | 320 ps | 329 ps at 12 pins of one net | sign-off, final 4 |
-| Clock-pin slew, typical | 60 ps | 26.0 ps | sign-off, final 4 |
-| Port-register spread about the mean | 5% of the period | 29 ps | sign-off, final 4 |
-| Register clock skew (own report) | 50 ps (own aim) | 48.1 ps slow, 52.9 ps fast | final 4, make checks |
-| SLVT share of cells | 28% | 0.6% | final 4, scripts/vt_mix.tcl |
-| Static IR drop per rail | 3% | VDD 1.48% (10.3 mV), VSS 1.34%, maps below (estimate, typical-only SRAM views) | sign-off, final 4 |
-| Power at the workload (typical) | none set | 56.7 mW, 44.9 of it in the SRAMs (estimate, typical-only SRAM views) | sign-off, final 4 |
-| Placed cells (plan) | about 48,000 | 61,791 (TRACKER_ENTRIES = 16) | sign-off, final 4 |
-| Cells ceiling | 96,000 | 49,220 synthesized | sign-off, final 4 |
+| Clock, base revision | 1.111 ns | setup +31.3 ps (slow), hold +8.7 ps (fast) | sign-off, final 7 |
+| Clock, ECO revision | 1.0667 ns | ECO not run; route 4 read -14.0 ps at 21 endpoints there | final 4, scripts/eco_reach.tcl |
+| Screen rate | 100% | 100% | sign-off, final 7 (bench, workload) |
+| Latency, accepted to answer or forward | 5 cycles | 5 | sign-off, final 7 (bench, latency) |
+| Coverage, lines and branches | 90% | 100% and 99.5% | sign-off, final 7 |
+| Mutants, all and control | 85% and 70% | 100% and 95% | sign-off, final 7 |
+| Die area | at most 30,900 um2 | 30,838 um2 (150.282 x 205.200 um) | sign-off, final 7 |
+| Utilization, cells over core less macros | 56% | 58.35% routed (taps and buffers in, fill out) | final 7, scripts/check_floorplan.tcl |
+| Router markers | 0 | 0 | sign-off, final 7 |
+| DRC deck markers (judged rules) | 0 | 0 on 68 of 336 windows | sign-off, final 7 |
+| Slew, Liberty limit | 320 ps | 309.9 ps worst (slow) | sign-off, final 7 |
+| Clock-pin slew, typical | 60 ps | 26.5 ps | sign-off, final 7 |
+| Port-register spread about the mean | 5% of the period (55.6 ps) | 38.4 ps | sign-off, final 7 |
+| Register clock skew (own report) | 50 ps at the slow corner (own aim) | 48.6 ps slow (54.1 ps fast) | final 7, make checks |
+| SLVT share of cells | 28% | 0.61% | final 7, scripts/vt_mix.tcl |
+| Static IR drop per rail | 3% | VDD 1.48% (10.35 mV), VSS 1.34% (estimate, typical-only SRAM views) | sign-off, final 7 |
+| Power at the workload (typical) | none set | 56.7 mW, 44.9 of it in the SRAMs (estimate, typical-only SRAM views) | sign-off, final 7 |
+| Placed cells (plan) | about 48,000 | 61,891 (TRACKER_ENTRIES = 16) | sign-off, final 7 |
+| Cells ceiling | 96,000 | 49,220 synthesized | sign-off, final 7 |
 
 Static drop in 1 um squares at the workload's power, VDD and VSS (blue none,
-red the worst), from `scripts/ir_map.py` on sign-off's node voltages:
+red the worst), from `scripts/ir_map.py` on sign-off's node voltages of
+final 7:
 
-![VDD drop](runs/route4_ir_VDD.png) ![VSS drop](runs/route4_ir_VSS.png)
+![VDD drop](runs/final7_ir_VDD.png) ![VSS drop](runs/final7_ir_VSS.png)
 
 ## RTL freeze
 
@@ -73,29 +74,33 @@ core is 150.282 x 200.880 um, a die of 30,838 um2 against the goal of at most
 Closed: the specification and interface, the RTL (frozen), the testbench
 (12 runs), the protocol models (every finding resolved, doc/protocol_models.rst),
 the frozen outline with its SRAM gaps and pin rules, placement, the clock
-tree (register skew 48 ps slow), routing to zero markers, setup at 1.111 ns,
-GDS, IR drop, the full sign-off run, and CI through global placement.
+tree (register skew 48.6 ps slow), routing to zero markers, the repair on the
+routed database, setup and hold at 1.111 ns, slew, GDS, IR drop, and the base
+revision's sign-off (SIGNOFF PASS, final 7). CI through global placement.
 
 Open:
-- Hold misses by 2.1 ps at the fast corner at two inputs of one exclusion
-  SRAM, and one net's 12 pins are 9 ps over the 320 ps slew limit. Both need
-  the repair on the routed database (`make repair`), which is written but
-  stopped on a router error (DRT-1231) in its incremental route and is not
-  yet part of `make signoff`.
-- The middle channel is 68.4% full against the floorplan check's 68.3%
-  (ten points over the block), although it routed clean.
-- The register skew at the fast corner is 52.9 ps against our aim of 50 ps.
-- `make signoff` has not been run from an empty build folder with this flow;
-  final 4 was built through make stage by stage in the existing folder.
-- The ECO revision at 937.5 MHz and the hand-off views are not run yet.
+- `make signoff` has not been run from an empty build folder. A clean clone
+  built through the clock tree gave a database with the same checksum as the
+  build folder's, but route, final stage, ECO and sign-off were not rerun
+  there.
+- The ECO revision at 937.5 MHz: its rounds, sign-off and hand-off views
+  have not run. Each round costs a full detailed route (about 1.5 hours),
+  because the detailed router rips up a routed block whatever changed
+  (runs/05_final_stage.rst).
+- Our floorplan check fails on one figure: the middle channel is 68.45% full
+  against at most 68% (ten points over the block's 58.35%), although it
+  routed to zero markers.
+- The register skew at the fast corner is 54.1 ps; our aim of 50 ps is set at
+  the slow corner, where it is 48.6 ps.
+- 8,449 hold delay cells, 5,595 of them (final 4 count) at scan inputs, from
+  the flow's 12 ps hold margin; a smaller margin for scan inputs is untried.
 
 The locked setup uncertainty for `clk` is a fixed 33.3 ps, while the
 requirements ask for 3% of the period; the functional SDC takes the larger
 of the two, so the base keeps 33.3 ps and the ECO revision 33.3 ps too.
 
-Every miss stands in signoff/pending with its figure and cause. The block is
-flat, so sign-off's levels check does not apply and its timing is the flat
-timing of the whole block.
+The block is flat, so sign-off's levels check does not apply and its timing
+is the flat timing of the whole block.
 
 ## Using it
 
@@ -115,8 +120,9 @@ KLayout's Python module, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make model` | the Murphi protocol models (outside CI) |
 
 Placement and the clock tree run at 4 threads and routing at 12, whatever
-THREADS says, so that a run repeats. A full build takes about 2.5 hours, 1 hour 43 minutes of it in detailed
-routing, and 25 GB of memory.
+THREADS says, so that a run repeats. A build of the base revision takes about 4 hours, two detailed routes of
+about 1.6 hours each (route and final stage) among them, and 27 GB of
+memory, so two routes cannot run side by side on a 48 GB machine.
 
 build/ should be a link to a folder outside the checkout (for example under
 /var/cache), so that a new checkout starts empty but keeps long results.
