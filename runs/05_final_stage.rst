@@ -116,6 +116,20 @@ repair 3,361, taps 3,667, netlist 46,283; 9,308 um2 placed), and the
 floorplan check FAIL on one figure only: the middle channel at 68.45%
 against at most 68% (utilization 58.35% routed, within 53 to 59).
 
+Hand-off views of the base revision
+-----------------------------------
+
+``make build/handoff/base/views.done`` on final 7 (two minutes) wrote the
+GDS, netlist, abstract LEF (obstructions on M1 to M7, VDD and VSS pins on M1,
+M2, M6, M8 and M9), the SDC of both modes, and SPEF and Liberty for each
+corner, one OpenROAD session a view. The slow model gives
+``snp_rsp_valid`` a clock-to-output of 582 to 815 ps over its load table and
+the fast one 339 to 445 ps, so the fast view does not carry slow delays. The
+sessions that wrote the models read setup +36.1 ps and hold +28.5 ps (slow),
+setup +339.9 ps and hold +0.9 ps (fast): their constraints leave out the
+input driving cell, which makes input paths faster than sign-off times them
+(+8.7 ps). The ECO revision's views were not made.
+
 Not done
 --------
 
