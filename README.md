@@ -76,7 +76,7 @@ Closed: the specification and interface, the RTL (frozen), the testbench
 the frozen outline with its SRAM gaps and pin rules, placement, the clock
 tree (register skew 48.6 ps slow), routing to zero markers, the repair on the
 routed database, setup and hold at 1.111 ns, slew, GDS, IR drop, and the base
-revision's sign-off (SIGNOFF PASS, final 7). CI through global placement.
+revision's sign-off (SIGNOFF PASS, final 7). CI through global placement (.ci/run passed with an empty HOME in a clean clone of commit 5367648).
 
 Open:
 - `make signoff` has not been run from an empty build folder. A clean clone
@@ -84,7 +84,7 @@ Open:
   build folder's, but route, final stage, ECO and sign-off were not rerun
   there.
 - The ECO revision at 937.5 MHz: its rounds, sign-off and hand-off views
-  have not run. Each round costs a full detailed route (about 1.5 hours),
+  have not run (the base revision's hand-off views were made from final 7). Each round costs a full detailed route (about 1.5 hours),
   because the detailed router rips up a routed block whatever changed
   (runs/05_final_stage.rst).
 - Our floorplan check fails on one figure: the middle channel is 68.45% full
