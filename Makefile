@@ -12,6 +12,8 @@ PLACE_RUN   := THREADS=4 openroad -no_init -no_splash -threads 4 -exit
 ROUTE_RUN   := THREADS=12 openroad -no_init -no_splash -threads 12 -exit
 YOSYS       := yosys -q
 SIGNOFF_CORES ?= 12
+# extra flags of the sign-off runs, such as --record or --release
+SIGNOFF_FLAGS ?=
 # clocks of the two revisions (ps), and the ECO's last round
 BASE_PERIOD := 1111.0
 ECO_PERIOD  := 1066.7
@@ -124,7 +126,7 @@ bumps: $(BUILD)/2_floorplan.odb
 signoff: final eco
 	status=0; \
 	for config in $(DESIGN) $(DESIGN)_eco; do \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) || status=1; \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	  for rail in VDD:0.7 VSS:0; do \
 	    python3 scripts/ir_map.py build/signoff/$$config/ir/$${rail%:*}.voltage.csv \
 	      build/signoff/$$config/ir_$${rail%:*}.png $${rail#*:} 0.7 || status=1; \

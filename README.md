@@ -114,7 +114,7 @@ KLayout's Python module, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make ci` | the test command: specification lock, bench and mutants, the flow through global placement, early constraint checks, floorplan check |
 | `make place`, `make route`, `make final` | the flow up to each stage, with a checkpoint per stage in build/apiary_sf; the final stage repairs slew, setup and hold on the route's own extraction and routes again |
 | `make eco` | the timing ECO rounds on the routed base database, to 937.5 MHz, in build/apiary_sf_eco |
-| `make signoff` | both revisions from a clean checkout to GDS, then `signoff run` on each and the project's own checks on each |
+| `make signoff` | both revisions from a clean checkout to GDS, then `signoff run` on each (with `SIGNOFF_FLAGS="--record"` it writes the figures to runs/signoff.csv) and the project's own checks on each |
 | `make handoff` | GDS, netlist, LEF, Liberty, SPEF and SDC of both revisions, in build/handoff |
 | `make checks REVISION=base` (or `eco`) | the project's own checks on one revision: scan shift, four-state reset, clock tree, Vt mix, design-review paths, floorplan, cells by kind |
 | `make model` | the Murphi protocol models (outside CI) |
