@@ -196,3 +196,14 @@ macro area (the plan's definition). Before the clock tree, clocks are ideal.
      - 65,558
      - 9,308
      - :doc:`05_final_stage`
+   * - cts scan-order
+     - d1064c8 (branch scan-order)
+     - clock tree, stopped before hold repair
+     - -204.8 (before repair)
+     - see record
+     - -74.3 (7,828 endpoints)
+     - not run
+     - not run
+     - see record
+     - see record
+     - :doc:`06_scan_hold`

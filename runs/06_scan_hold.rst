@@ -1,0 +1,98 @@
+Hold cells at the scan inputs and the middle channel
+====================================================
+
+Our floorplan check fails final 7 on one figure: the middle channel is
+68.45% full against at most 68% (ten points over the block's 58.35%). This
+record finds what fills it and tries one fix. Every measurement here is on
+final 7 (``build/apiary_sf/6_final.odb`` and its extraction) or on the clock
+tree stage of the same build; the scripts were scratch sessions and are not
+kept, except the attempt, which is on the branch ``scan-order``.
+
+What fills the middle channel
+-----------------------------
+
+Cells whose centre lies in the middle channel (3,615 um2), by the names that
+each flow step gives (as ``scripts/cell_kinds.tcl`` sorts them):
+
+========  ======  ========  ===============
+Kind      Cells   um2       Points of 68.45
+========  ======  ========  ===============
+netlist   11,924  1,886.3   52.17
+clock        858    261.6    7.24
+hold       2,316    236.4    6.54
+repair       818     75.7    2.09
+taps         311      9.1    0.25
+ports         80      5.8    0.16
+========  ======  ========  ===============
+
+The miss is 0.45 points, about 16 um2. Of the block's 8,449 hold cells,
+5,914 end at a scan input (SI) of a scan flop; the rest end at data pins
+(2,499) and SRAM inputs (36).
+
+Why the scan inputs need them
+-----------------------------
+
+A chain link is a flop's QN straight into the next flop's SI: 28 ps of
+clock-to-output at the fast corner, less 8 ps of hold uncertainty, plus
+the launch clock's lead over the capture clock. The chains are stitched by
+location before the tree, so neighbours often sit below different clock
+gates. On the routed tree two such links read (fast corner, functional
+constraints, final 7):
+
+- ``slc0_evt_credit`` (ungated, clock at 213.8 ps) into
+  ``u_tracker.entry_line[413]`` (gate copy, clock at 299.0 ps): two delay
+  cells of 36.5 ps each, slack +13.0 ps.
+- ``g_slice[1].u_events.entry_addr[207]`` (gate of entry 3, 213.9 ps) into
+  ``entry_addr[113]`` (gate of entry 5, 298.8 ps): two cells of 40 ps, slack
+  +32.7 ps.
+
+The capture clock comes 85 ps after the launch in both. Part of that is the
+branches themselves: on the second path they part after
+``clkbuf_2_3_0_clk``, and the capture branch runs through a leaf buffer
+108.7 ps after ``clkbuf_4_15_0_clk`` (63.5 fF on its net) where the launch
+branch takes 29.5 ps. The rest is the 5% on-chip variation of the
+constraints, which takes the launch early and the capture late, on a tree
+whose registers lie 54 ps apart at the fast corner (225.3 to 279.4 ps,
+``scripts/clock_report.tcl``); where two branches part at the port (the
+first path) nothing of it is taken back as reconvergence pessimism. The
+clock tree stage's estimates, read as the mean of early and late at the
+slow corner, put no two chain neighbours more than 24 ps apart.
+
+With the 5,914 cells taken out of a copy of final 7 (each scan input joined
+straight to the output before it) and shift mode timed at the fast corner
+on final 7's extraction, the 5,784 scan inputs behind them read:
+
+===================  =========
+Hold slack           Inputs
+===================  =========
+below 0              2,606 (worst -71.3 ps)
+0 to 4 ps            1,035
+4 to 12 ps           1,868
+12 ps and over         275
+===================  =========
+
+So most of the cells are needed on the routed tree; the flow's 12 ps margin
+alone accounts for the 1,868 inputs between 4 and 12 ps.
+
+Attempt 1: chains in clock order after the tree
+-----------------------------------------------
+
+Branch ``scan-order`` (commit d1064c8) restitches each chain after the tree,
+keeping its flops and its first and last flop, in 10 ps bands of falling
+clock arrival at the slow corner, each band climbing or descending the
+chain's strip. At the clock tree stage it restitched 7,042 links, and the
+hold-violating endpoints before hold repair fell only from 8,378 to 7,828:
+on the tree stage's estimates the latest capture after launch of any link
+was 24.2 ps before and 25.1 ps after, so there was little to order by: what the cells
+answer is the routed branches' spread with the variation on top. It was stopped
+before hold repair and not merged.
+
+Not done
+--------
+
+The miss stands (``make checks``, final 7 and the clean-checkout build). The
+two causes found point at the next attempts, each a new build: a clock tree
+whose branches stay closer once routed (the leaf wires after
+``clkbuf_4_15_0_clk``), or a smaller hold margin for the chain links,
+repaired on the routed database's extraction where the margin need not cover
+estimate error (the 1,868 inputs at 4 to 12 ps, at least one cell of about 0.1 um2 each).
