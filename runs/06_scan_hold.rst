@@ -87,6 +87,18 @@ was 24.2 ps before and 25.1 ps after, so there was little to order by: what the 
 answer is the routed branches' spread with the variation on top. It was stopped
 before hold repair and not merged.
 
+Probe of attempt 2: repair on the routed database
+-------------------------------------------------
+
+On the same copy of final 7 without the scan-input cells (fill taken out,
+functional constraints with ``scan_en`` free, as the flow repairs), hold
+repair with the flow's 12 ps margin on final 7's extraction found 5,544
+endpoints, added 2,580 delay cells and stopped (RSZ-0064) with the worst
+endpoint unchanged at -67.5 ps and the total from -30.5 ns to -13.6 ns. So
+it does not yet tell how many cells a repair on the routed database would
+need; a repair that stalls like this is also why the scan links are not
+left to the final stage in the build.
+
 Not done
 --------
 
