@@ -96,8 +96,8 @@ repair with the flow's 12 ps margin on final 7's extraction found 5,544
 endpoints, added 2,580 delay cells and stopped (RSZ-0064) with the worst
 endpoint unchanged at -67.5 ps and the total from -30.5 ns to -13.6 ns. So
 it does not yet tell how many cells a repair on the routed database would
-need; a repair that stalls like this is also why the scan links are not
-left to the final stage in the build.
+need, and a repair that stalls like this could not be left to the final
+stage as it stands.
 
 Not done
 --------
