@@ -207,3 +207,14 @@ macro area (the plan's definition). Before the clock tree, clocks are ideal.
      - see record
      - see record
      - :doc:`06_scan_hold`
+   * - clean 1
+     - 1366234
+     - make signoff from a clean checkout: base revision, release sign-off
+     - +31.3
+     - 0
+     - +8.7
+     - 0
+     - 0 router markers, 0 deck markers
+     - as final 7
+     - as final 7
+     - :doc:`07_release`

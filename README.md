@@ -13,12 +13,13 @@ on the routed database.
 
 ## Targets and results
 
-Base revision (900 MHz): **SIGNOFF PASS**, 28 checks passed, in the sign-off
-run of final 7 (`signoff run signoff/apiary_sf.toml -j 10 --record`, flow and
-settings of commit 8d25ffc, figures in runs/signoff.csv). Final 7 is route 4
-(commit 3154637's flow) taken through the final stage of commit 8d25ffc in
-the existing build folder; a `make signoff` from a clean checkout has not
-been run yet. ECO revision (937.5 MHz): not run.
+Base revision (900 MHz): **SIGNOFF PASS**, 29 checks passed, in the release
+sign-off (`signoff run signoff/apiary_sf.toml --release`) of run clean 1: a
+`make signoff` from a clean clone of commit 1366234 with an empty build
+folder, whose route and final stage came out identical to route 4 and
+final 7 (same MD5 of the databases), so final 7's figures below are the
+clean build's. ECO revision (937.5 MHz): round 1 of the same run is routing;
+its sign-off is not in yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -76,24 +77,29 @@ Closed: the specification and interface, the RTL (frozen), the testbench
 the frozen outline with its SRAM gaps and pin rules, placement, the clock
 tree (register skew 48.6 ps slow), routing to zero markers, the repair on the
 routed database, setup and hold at 1.111 ns, slew, GDS, IR drop, and the base
-revision's sign-off (SIGNOFF PASS, final 7). CI through global placement (.ci/run passed with an empty HOME in a clean clone of commit 5367648).
+revision's sign-off (SIGNOFF PASS with --release on run clean 1, a clean
+checkout of commit 1366234 identical to final 7). CI through global placement
+(.ci/run passed with an empty HOME in a clean clone of commit 1366234).
 
 Open:
-- `make signoff` has not been run from an empty build folder. A clean clone
-  built through the clock tree gave a database with the same checksum as the
-  build folder's, but route, final stage, ECO and sign-off were not rerun
-  there.
-- The ECO revision at 937.5 MHz: its rounds, sign-off and hand-off views
-  have not run (the base revision's hand-off views were made from final 7). Each round costs a full detailed route (about 1.5 hours),
-  because the detailed router rips up a routed block whatever changed
-  (runs/05_final_stage.rst).
+- The ECO revision at 937.5 MHz: round 1 (29 cells added, 4 resized, 44
+  Vt swaps, 5 moved; the flow read +10.1 ps before routing) is being routed
+  in run clean 1; its sign-off, own checks and hand-off views are not in
+  yet. Each round costs a full detailed route (about 1.5 hours), because
+  the detailed router rips up a routed block whatever changed (run record
+  "Repair on the routed database").
 - Our floorplan check fails on one figure: the middle channel is 68.45% full
   against at most 68% (ten points over the block's 58.35%), although it
   routed to zero markers.
 - The register skew at the fast corner is 54.1 ps; our aim of 50 ps is set at
   the slow corner, where it is 48.6 ps.
-- 8,449 hold delay cells, 5,595 of them (final 4 count) at scan inputs, from
-  the flow's 12 ps hold margin; a smaller margin for scan inputs is untried.
+- 8,449 hold delay cells, 5,914 of them before scan inputs: the hold check
+  of a chain link sees the capture clock up to 85 ps after the launch on the
+  routed tree, and without those cells 2,606 scan inputs would fail shift
+  hold. Chains in clock order after the tree did not help, and a repair of
+  them on the routed database stalled (run record "Hold cells at the scan
+  inputs and the middle channel"); they are 6.5 points of the middle
+  channel's 68.45%.
 
 The locked setup uncertainty for `clk` is a fixed 33.3 ps, while the
 requirements ask for 3% of the period; the functional SDC takes the larger
