@@ -218,3 +218,14 @@ macro area (the plan's definition). Before the clock tree, clocks are ideal.
      - as final 7
      - as final 7
      - :doc:`07_release`
+   * - eco round 1 (clean 1)
+     - 1366234
+     - ECO round 1 at 1.0667 ns, sign-off
+     - +4.6
+     - 0
+     - +9.6
+     - 0
+     - 0 router markers, 0 deck markers
+     - 65,587
+     - 9,311
+     - :doc:`07_release`

@@ -9,45 +9,57 @@ in the ASAP7 kit, with 16 presence-table SRAMs (256x64) and 8 exclusion-cache
 SRAMs (256x34), signed off at 900 MHz and taken to 937.5 MHz by a timing ECO
 on the routed database.
 
-![routed layout, run final 7: SRAM columns in blue, cell density per 2.16 um bin, pins by side](runs/final7.png)
+Release 1.0 is commit 1366234: one `make signoff` from a clean clone of it,
+with an empty build folder (run clean 1), gives **SIGNOFF PASS** for both
+revisions, the base at 900 MHz and the ECO revision at 937.5 MHz, each also
+passing `signoff run --release`. Of our own checks, every one passes on both
+revisions but the floorplan check, which fails on the middle channel's
+density (68.45% against at most 68%, listed under Open). Later commits change
+only run records and documents.
+
+![routed layout of the ECO revision, run clean 1: SRAM columns in blue, cell density per 2.16 um bin, pins by side](runs/eco1.png)
 
 ## Targets and results
 
-Base revision (900 MHz): **SIGNOFF PASS**, 29 checks passed, in the release
-sign-off (`signoff run signoff/apiary_sf.toml --release`) of run clean 1: a
-`make signoff` from a clean clone of commit 1366234 with an empty build
-folder, whose route and final stage came out identical to route 4 and
-final 7 (same MD5 of the databases), so final 7's figures below are the
-clean build's. ECO revision (937.5 MHz): round 1 of the same run is routing;
-its sign-off is not in yet.
+Every figure below comes from run clean 1 at commit 1366234: the sign-off
+runs of `make signoff SIGNOFF_FLAGS=--record` (figures in runs/signoff.csv)
+and `make checks` on each revision. The base revision's route and final
+stage came out identical to route 4 and final 7 of the earlier build (same
+MD5 of the databases), so earlier records of final 7 describe it too.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Clock, base revision | 1.111 ns | setup +31.3 ps (slow), hold +8.7 ps (fast) | sign-off, final 7 |
-| Clock, ECO revision | 1.0667 ns | ECO not run; route 4 read -14.0 ps at 21 endpoints there | final 4, scripts/eco_reach.tcl |
-| Screen rate | 100% | 100% | sign-off, final 7 (bench, workload) |
-| Latency, accepted to answer or forward | 5 cycles | 5 | sign-off, final 7 (bench, latency) |
-| Coverage, lines and branches | 90% | 100% and 99.5% | sign-off, final 7 |
-| Mutants, all and control | 85% and 70% | 100% and 95% | sign-off, final 7 |
-| Die area | at most 30,900 um2 | 30,838 um2 (150.282 x 205.200 um) | sign-off, final 7 |
-| Utilization, cells over core less macros | 56% | 58.35% routed (taps and buffers in, fill out) | final 7, scripts/check_floorplan.tcl |
-| Router markers | 0 | 0 | sign-off, final 7 |
-| DRC deck markers (judged rules) | 0 | 0 on 68 of 336 windows | sign-off, final 7 |
-| Slew, Liberty limit | 320 ps | 309.9 ps worst (slow) | sign-off, final 7 |
-| Clock-pin slew, typical | 60 ps | 26.5 ps | sign-off, final 7 |
-| Port-register spread about the mean | 5% of the period (55.6 ps) | 38.4 ps | sign-off, final 7 |
-| Register clock skew (own report) | 50 ps at the slow corner (own aim) | 48.6 ps slow (54.1 ps fast) | final 7, make checks |
-| SLVT share of cells | 28% | 0.61% | final 7, scripts/vt_mix.tcl |
-| Static IR drop per rail | 3% | VDD 1.48% (10.35 mV), VSS 1.34% (estimate, typical-only SRAM views) | sign-off, final 7 |
-| Power at the workload (typical) | none set | 56.7 mW, 44.9 of it in the SRAMs (estimate, typical-only SRAM views) | sign-off, final 7 |
-| Placed cells (plan) | about 48,000 | 61,891 (TRACKER_ENTRIES = 16) | sign-off, final 7 |
-| Cells ceiling | 96,000 | 49,220 synthesized | sign-off, final 7 |
+| Target | Limit | Base, 900 MHz | ECO, 937.5 MHz | Measured by |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks (29 with --release) | PASS, 29 checks (30 with --release; frozen check included) | `signoff run` |
+| Setup slack, slow | 0 or more | +31.3 ps at 1.111 ns | +4.6 ps at 1.0667 ns | sign-off |
+| Hold slack, fast, func and shift | 0 or more | +8.7 ps | +9.6 ps | sign-off |
+| Setup uncertainty | 3% of the period or more | 33.3 ps (3.0%) | 33.3 ps (3.1%) | constraints |
+| Screen rate | 100% | 100% | 100% | sign-off (bench, workload) |
+| Latency, accepted to answer or forward | 5 cycles | 5 | 5 | sign-off (bench, latency) |
+| Coverage, lines and branches | 90% | 100% and 99.5% | same RTL | sign-off |
+| Mutants, all and control | 85% and 70% | 100% and 95% | same RTL | sign-off |
+| Die area | at most 30,900 um2 | 30,838 um2 (150.282 x 205.200 um) | same outline (frozen) | sign-off |
+| Utilization, cells over core less macros | 56% | 58.35% (taps and buffers in, fill out) | 58.37% | scripts/check_floorplan.tcl |
+| Router markers | 0 | 0 | 0 | sign-off |
+| DRC deck markers (judged rules) | 0 | 0 on 68 of 336 windows | 0 on 68 of 336 windows | sign-off |
+| Slew, Liberty limit | 320 ps | 309.9 ps worst (slow) | 304.9 ps | sign-off |
+| Clock-pin slew, typical | 60 ps | 26.5 ps | 26.2 ps | sign-off |
+| Port-register spread about the mean, func | 5% of the period | 33.0 ps of 55.6 | 32.9 ps of 53.3 | sign-off |
+| Register clock skew | 50 ps at the slow corner (own aim) | 48.6 ps slow (54.1 ps fast) | 49.7 ps slow (54.7 ps fast) | scripts/clock_report.tcl |
+| SLVT share of cells | 28% | 0.61% | 0.68% | scripts/vt_mix.tcl |
+| ECO moves, all rounds | 3% of instances | none | 5 of 61,915 (0.01%) | eco/round1.tcl |
+| Frozen at the late change | no change | none | 0 changes to ports, logic, clock tree, pins, pin order, outline, V7 to M9 | sign-off (frozen) |
+| Static IR drop per rail | 3% | VDD 1.48%, VSS 1.34% | VDD 1.53%, VSS 1.37% | sign-off (estimate, typical-only SRAM views) |
+| Power at the workload (typical) | none set | 56.7 mW, 44.9 in the SRAMs | 57.3 mW, 45.0 in the SRAMs | sign-off (estimate) |
+| Placed cells (plan) | about 48,000 | 61,891 (TRACKER_ENTRIES = 16) | 61,920 | sign-off |
+| Cells ceiling | 96,000 | 49,220 synthesized | same netlist | sign-off |
+| Scan shift through all 16 chains, four-state reset | pass | pass | pass | scripts/scan_shift.sh, scripts/four_state.sh |
+| Floorplan check | pass | fails: middle channel 68.45% of at most 68% | fails: 68.46% | scripts/check_floorplan.tcl |
 
-Static drop in 1 um squares at the workload's power, VDD and VSS (blue none,
-red the worst), from `scripts/ir_map.py` on sign-off's node voltages of
-final 7:
+Static drop of the ECO revision in 1 um squares at the workload's power,
+VDD and VSS (blue none, red the worst), from `scripts/ir_map.py` on
+sign-off's node voltages of run clean 1:
 
-![VDD drop](runs/final7_ir_VDD.png) ![VSS drop](runs/final7_ir_VSS.png)
+![VDD drop](runs/eco1_ir_VDD.png) ![VSS drop](runs/eco1_ir_VSS.png)
 
 ## RTL freeze
 
@@ -73,26 +85,21 @@ core is 150.282 x 200.880 um, a die of 30,838 um2 against the goal of at most
 ## Status
 
 Closed: the specification and interface, the RTL (frozen), the testbench
-(12 runs), the protocol models (every finding resolved, doc/protocol_models.rst),
-the frozen outline with its SRAM gaps and pin rules, placement, the clock
-tree (register skew 48.6 ps slow), routing to zero markers, the repair on the
-routed database, setup and hold at 1.111 ns, slew, GDS, IR drop, and the base
-revision's sign-off (SIGNOFF PASS with --release on run clean 1, a clean
-checkout of commit 1366234 identical to final 7). CI through global placement
-(.ci/run passed with an empty HOME in a clean clone of commit 1366234).
+(12 runs), the protocol models (every finding resolved), the frozen outline
+with its SRAM gaps and pin rules, placement, the clock tree, routing to zero
+markers, the repair on the routed database, the base revision's sign-off at
+1.111 ns, ECO round 1 and the ECO revision's sign-off at 1.0667 ns inside
+the 3% move limit, the clean-checkout `make signoff` of both revisions
+(run clean 1), the hand-off views of both revisions, and CI (.ci/run passed
+with an empty HOME in a clean clone of commit 1366234).
 
 Open:
-- The ECO revision at 937.5 MHz: round 1 (29 cells added, 4 resized, 44
-  Vt swaps, 5 moved; the flow read +10.1 ps before routing) is being routed
-  in run clean 1; its sign-off, own checks and hand-off views are not in
-  yet. Each round costs a full detailed route (about 1.5 hours), because
-  the detailed router rips up a routed block whatever changed (run record
-  "Repair on the routed database").
-- Our floorplan check fails on one figure: the middle channel is 68.45% full
-  against at most 68% (ten points over the block's 58.35%), although it
-  routed to zero markers.
-- The register skew at the fast corner is 54.1 ps; our aim of 50 ps is set at
-  the slow corner, where it is 48.6 ps.
+- Our floorplan check fails on one figure in both revisions: the middle
+  channel is 68.45% full (68.46% after the ECO) against at most 68%, ten
+  points over the block's 58.35%, although it routes to zero markers. One
+  attempt was made (below); `make signoff` therefore exits non-zero.
+- The register skew at the fast corner is 54.1 ps (54.7 ps after the ECO);
+  our aim of 50 ps is set at the slow corner, where it is 48.6 (49.7) ps.
 - 8,449 hold delay cells, 5,914 of them before scan inputs: the hold check
   of a chain link sees the capture clock up to 85 ps after the launch on the
   routed tree, and without those cells 2,606 scan inputs would fail shift
@@ -126,17 +133,24 @@ KLayout's Python module, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make model` | the Murphi protocol models (outside CI) |
 
 Placement and the clock tree run at 4 threads and routing at 12, whatever
-THREADS says, so that a run repeats. A build of the base revision takes about 4 hours, two detailed routes of
-about 1.6 hours each (route and final stage) among them, and 27 GB of
-memory, so two routes cannot run side by side on a 48 GB machine.
+THREADS says, so that a run repeats: run clean 1 reproduced the earlier
+build's route and final stage bit for bit. `make signoff` from a clean
+checkout took 5 h 40 min in run clean 1: 3 h 22 min to the base revision's
+GDS (two detailed routes of about 1.6 hours, route and final stage), 1 h
+45 min for ECO round 1 (a third), and 33 min for both sign-offs and our
+checks. A detailed route needs 27 GB of memory, so two cannot run side by
+side on a 48 GB machine.
 
 build/ should be a link to a folder outside the checkout (for example under
 /var/cache), so that a new checkout starts empty but keeps long results.
 
 ## Documents
 
-doc/plan.rst is the specification, doc/interface.rst the port behaviour,
-doc/pipeline.rst the internal pipeline, doc/design_review.rst the review
-table, doc/protocol_models.rst the protocol models, and doc/integration.rst
-what the chip owner must provide. runs/ has the table of runs and a record of
-each, and runs/signoff.csv the figures of the recorded sign-off run.
+- "Apiary-SF specification" (doc/plan.rst), "Apiary-SF interface"
+  (doc/interface.rst), "Snoop pipeline and table updates" (doc/pipeline.rst),
+  "Apiary-SF design review" (doc/design_review.rst), "Protocol models"
+  (doc/protocol_models.rst), and "Integration notes" (doc/integration.rst),
+  which says what the chip owner must provide and what each hand-off view
+  holds.
+- runs/: the table of runs ("Runs") and a record of each; runs/signoff.csv
+  holds the figures of the recorded sign-off runs of both revisions.
