@@ -9,7 +9,7 @@ in the ASAP7 kit, with 16 presence-table SRAMs (256x64) and 8 exclusion-cache
 SRAMs (256x34), signed off at 900 MHz and taken to 937.5 MHz by a timing ECO
 on the routed database.
 
-Release 1.0 is commit 1366234: one `make signoff` from a clean clone of it,
+Release 1.0 (tag v1.0) is commit 1366234: one `make signoff` from a clean clone of it,
 with an empty build folder (run clean 1), gives **SIGNOFF PASS** for both
 revisions, the base at 900 MHz and the ECO revision at 937.5 MHz, each also
 passing `signoff run --release`. Of our own checks, every one passes on both
