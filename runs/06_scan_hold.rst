@@ -99,10 +99,44 @@ it does not yet tell how many cells a repair on the routed database would
 need, and a repair that stalls like this could not be left to the final
 stage as it stands.
 
+Attempt 2: a partial placement blockage over the middle channel
+----------------------------------------------------------------
+
+At placement the middle channel holds 53.6% against the block's 46.8%, and
+the tree, hold cells and repair take it to 67.9% at the clock tree stage
+(block 57.8%), 68.45% routed. Branches ``middle-density-55`` (commit
+2ad282e and the one after it) and ``middle-density-60`` (36915b6 and the
+one after it) put a partial blockage of 55% or 60% over the middle channel
+for global placement and take it out before legalization (the detailed
+placer took it for a hard one and failed, DPL-0036, on the first try).
+Build of the release commit's synthesis and floorplan, placement and tree
+only, judged by our floorplan check on each stage's database:
+
+=========================  ==========  ==========  ==========
+Figure                     release     55%         60%
+=========================  ==========  ==========  ==========
+Middle channel, placed     53.64%      31.66%      34.55%
+East channel, placed       51.38%      57.31%      57.22%
+Channel A, placed          8.05%       29.32%      27.04%
+Middle channel, tree       67.86%      41.22%      45.27%
+East channel, tree         63.47%      70.48%      70.27%
+Utilization, tree          57.79%      58.12%      58.93%
+Worst setup, tree          +0.52 ps    +0.71 ps    +0.16 ps
+Worst hold, tree (fast)    +9.64 ps    +3.35 ps    -14.66 ps
+=========================  ==========  ==========  ==========
+
+The placer reads the blockage far more strongly than its figure: at 55% it
+left the middle channel a third full and pushed the logic into the east
+channel, which then failed the same rule at the tree stage, and hold after
+the tree got worse. Neither is kept; a blockage well above 60%, or one over
+the west half of the channel only, where the snoop ports' logic sits, is
+the next setting to judge the same way.
+
 Not done
 --------
 
-The miss stands (``make checks``, final 7 and the clean-checkout build). The
+The miss stands (``make checks``, final 7 and the clean-checkout build,
+run clean 1). The
 two causes found point at the next attempts, each a new build: a clock tree
 whose branches stay closer once routed (the leaf wires after
 ``clkbuf_4_15_0_clk``), or a smaller hold margin for the chain links,

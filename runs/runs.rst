@@ -229,3 +229,14 @@ macro area (the plan's definition). Before the clock tree, clocks are ideal.
      - 65,587
      - 9,311
      - :doc:`07_release`
+   * - cts middle-55, middle-60
+     - branches middle-density-55 and -60
+     - clock tree (placement and tree only)
+     - +0.71, +0.16
+     - 0, 0
+     - +3.35, -14.66
+     - not run
+     - not run
+     - see record
+     - see record
+     - :doc:`06_scan_hold`

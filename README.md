@@ -96,8 +96,12 @@ with an empty HOME in a clean clone of commit 1366234).
 Open:
 - Our floorplan check fails on one figure in both revisions: the middle
   channel is 68.45% full (68.46% after the ECO) against at most 68%, ten
-  points over the block's 58.35%, although it routes to zero markers. One
-  attempt was made (below); `make signoff` therefore exits non-zero.
+  points over the block's 58.35%, although it routes to zero markers, so
+  `make signoff` exits non-zero. Two attempts so far, judged at the clock
+  tree stage: chains in clock order (below), and a partial placement
+  blockage over the channel, which at 55% and 60% emptied it to 41% and 45%
+  but pushed the east channel to 70% (run record "Hold cells at the scan
+  inputs and the middle channel").
 - The register skew at the fast corner is 54.1 ps (54.7 ps after the ECO);
   our aim of 50 ps is set at the slow corner, where it is 48.6 (49.7) ps.
 - 8,449 hold delay cells, 5,914 of them before scan inputs: the hold check
