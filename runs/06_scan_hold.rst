@@ -128,17 +128,35 @@ Worst hold, tree (fast)    +9.64 ps    +3.35 ps    -14.66 ps
 The placer reads the blockage far more strongly than its figure: at 55% it
 left the middle channel a third full and pushed the logic into the east
 channel, which then failed the same rule at the tree stage, and hold after
-the tree got worse. Neither is kept; a blockage well above 60%, or one over
-the west half of the channel only, where the snoop ports' logic sits, is
-the next setting to judge the same way.
+the tree got worse. Two gentler settings, branches ``middle-density-75``
+(94a4b82) and ``middle-density-85`` (60aca99), judged the same way:
+
+=========================  ==========  ==========  ==========
+Figure                     release     75%         85%
+=========================  ==========  ==========  ==========
+Middle channel, placed     53.64%      42.42%      47.60%
+East channel, placed       51.38%      55.21%      53.96%
+Middle channel, tree       67.86%      55.00%      60.22%
+East channel, tree         63.47%      67.49%      65.83%
+Channel A / B / C, tree    9.3 / 47.1  21.8 / 52.0 15.9 / 49.9
+                           / 57.9%     / 59.9%     / 59.0%
+Utilization, tree          57.79%      58.58%      58.16%
+Floorplan check, tree      passes      passes      passes
+Worst setup, tree          +0.52 ps    +0.20 ps    +1.17 ps
+Worst hold, tree (fast)    +9.64 ps    +11.43 ps   +10.90 ps
+=========================  ==========  ==========  ==========
+
+At 85% every region stands at least 2 points inside its bound after the tree
+(the middle channel 7.6 points lower, the east channel 2.4 points higher),
+with setup and hold after the tree no worse than the release build's. It is
+the setting to take through route and sign-off; only that shows whether the
+middle channel stays under its bound once the hold cells of the routed
+database are in and whether the east channel routes as cleanly.
 
 Not done
 --------
 
-The miss stands (``make checks``, final 7 and the clean-checkout build,
-run clean 1). The
-two causes found point at the next attempts, each a new build: a clock tree
-whose branches stay closer once routed (the leaf wires after
-``clkbuf_4_15_0_clk``), or a smaller hold margin for the chain links,
-repaired on the routed database's extraction where the margin need not cover
-estimate error (the 1,868 inputs at 4 to 12 ps, at least one cell of about 0.1 um2 each).
+The miss stands in the release build (``make checks`` on run clean 1). The
+85% blockage has been judged at the clock tree stage only; it is not merged,
+since a change to placement is a new build of both revisions (about 5 h 40
+min) and the release stays as built.

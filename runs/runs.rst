@@ -229,12 +229,12 @@ macro area (the plan's definition). Before the clock tree, clocks are ideal.
      - 65,587
      - 9,311
      - :doc:`07_release`
-   * - cts middle-55, middle-60
-     - branches middle-density-55 and -60
+   * - cts middle-55, -60, -75, -85
+     - branches middle-density-55, -60, -75, -85
      - clock tree (placement and tree only)
-     - +0.71, +0.16
-     - 0, 0
-     - +3.35, -14.66
+     - +0.71, +0.16, +0.20, +1.17
+     - 0
+     - +3.35, -14.66, +11.43, +10.90
      - not run
      - not run
      - see record

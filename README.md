@@ -98,9 +98,12 @@ Open:
   channel is 68.45% full (68.46% after the ECO) against at most 68%, ten
   points over the block's 58.35%, although it routes to zero markers, so
   `make signoff` exits non-zero. Two attempts so far, judged at the clock
-  tree stage: chains in clock order (below), and a partial placement
-  blockage over the channel, which at 55% and 60% emptied it to 41% and 45%
-  but pushed the east channel to 70% (run record "Hold cells at the scan
+  tree stage: chains in clock order (below) did not help; a partial
+  placement blockage over the channel during global placement emptied it
+  too far at 55% and 60% (east channel 70%), while at 85% every region
+  stood inside its bound after the tree (middle 60.2%, east 65.8%) with
+  setup and hold no worse. That setting (branch middle-density-85) is not
+  yet built through route and sign-off (run record "Hold cells at the scan
   inputs and the middle channel").
 - The register skew at the fast corner is 54.1 ps (54.7 ps after the ECO);
   our aim of 50 ps is set at the slow corner, where it is 48.6 (49.7) ps.
