@@ -434,6 +434,13 @@ eight points by routing. The east channel is wide because it holds the 832
 port flops and the 64 event-queue entries of 44 bits with their read ports
 and window compares.
 
+The middle channel gains more than the block from the tree, the hold cells
+and repair (53.6% placed to 67.9% after the tree, against 46.8% to 57.8% for
+the block), most of it hold cells before scan inputs. Global placement
+therefore holds the channel to 85% by a partial placement blockage, which is
+removed before legalization, since the detailed placer takes it for a hard
+one.
+
 Channels B and C are narrower than the 14 um below which ``tapcell`` places no
 taps beside a macro, so our own tap script fills them. The floorplan check
 reports each region's density, and the widths are revised from the first
