@@ -14,8 +14,10 @@ with an empty build folder (run clean 1), gives **SIGNOFF PASS** for both
 revisions, the base at 900 MHz and the ECO revision at 937.5 MHz, each also
 passing `signoff run --release`. Of our own checks, every one passes on both
 revisions but the floorplan check, which fails on the middle channel's
-density (68.45% against at most 68%, listed under Open). Later commits change
-only run records and documents.
+density (68.45% against at most 68%, listed under Open). Commit 8824f2e
+changes placement (the middle channel is held to 85% during global
+placement), so every figure below is of release 1.0 until the clean-checkout
+build of that commit (run clean 2) is signed off.
 
 ![routed layout of the ECO revision, run clean 1: SRAM columns in blue, cell density per 2.16 um bin, pins by side](runs/eco1.png)
 
@@ -102,9 +104,9 @@ Open:
   placement blockage over the channel during global placement emptied it
   too far at 55% and 60% (east channel 70%), while at 85% every region
   stood inside its bound after the tree (middle 60.2%, east 65.8%) with
-  setup and hold no worse. That setting (branch middle-density-85) is not
-  yet built through route and sign-off (run record "Hold cells at the scan
-  inputs and the middle channel").
+  setup and hold no worse. That setting is in the flow from commit
+  8824f2e, whose clean-checkout build (run clean 2) is running (run record
+  "Hold cells at the scan inputs and the middle channel").
 - The register skew at the fast corner is 54.1 ps (54.7 ps after the ECO);
   our aim of 50 ps is set at the slow corner, where it is 48.6 (49.7) ps.
 - 8,449 hold delay cells, 5,914 of them before scan inputs: the hold check
