@@ -3,10 +3,12 @@ Hold cells at the scan inputs and the middle channel
 
 Our floorplan check fails final 7 on one figure: the middle channel is
 68.45% full against at most 68% (ten points over the block's 58.35%). This
-record finds what fills it and tries one fix. Every measurement here is on
-final 7 (``build/apiary_sf/6_final.odb`` and its extraction) or on the clock
-tree stage of the same build; the scripts were scratch sessions and are not
-kept, except the attempt, which is on the branch ``scan-order``.
+record finds what fills it and follows two attempts to fix it; the second,
+in the flow from commit 8824f2e, passes in run clean 2. Until that section,
+every measurement is on final 7 (``build/apiary_sf/6_final.odb`` and its
+extraction) or on the clock tree stage of the same build; the scripts were
+scratch sessions and are not kept, except the attempts, which are on the
+branches named.
 
 What fills the middle channel
 -----------------------------
@@ -153,10 +155,32 @@ the setting to take through route and sign-off; only that shows whether the
 middle channel stays under its bound once the hold cells of the routed
 database are in and whether the east channel routes as cleanly.
 
-Not done
---------
+Attempt 2 taken to sign-off
+---------------------------
 
-The miss stands in the release build (``make checks`` on run clean 1). The
-85% blockage has been judged at the clock tree stage only; it is not merged,
-since a change to placement is a new build of both revisions (about 5 h 40
-min) and the release stays as built.
+The 85% blockage went into ``flow/place.tcl`` at commit 8824f2e, and run
+clean 2 (run record "Run clean 2: the middle channel held during
+placement") built it from a clean checkout through route, the final stage
+and ECO round 1. Its placement and tree were identical to the branch's.
+Our floorplan check on the routed base revision (``make checks
+REVISION=base``; clean 1's figures are final 7's, which it rebuilt):
+
+=========================  ==========  ==========
+Figure                     clean 1     clean 2
+=========================  ==========  ==========
+Middle channel             68.45%      60.99%
+East channel               64.13%      66.70%
+Channel A / B / C          9.3 / 47.5  15.9 / 50.2
+                           / 58.4%     / 59.7%
+Utilization (plan)         58.35%      58.86%
+Bound on a region          68%         69%
+Floorplan check            fails       passes
+Hold cells (cell kinds)    8,449       8,359
+Register skew, slow / fast 48.6 / 54.1 40.5 / 34.0 ps
+=========================  ==========  ==========
+
+The bound is the utilization plus ten points, rounded. The hold cells are
+still there, nearly as many as before, but the channel now has room for
+them; the scan inputs' hold is unchanged in kind (run clean 2's tree stage
+still inserted 2,039 hold cells). Register skew fell at both corners, to
+within the 50 ps aim at the fast corner too; why it fell was not measured.
