@@ -240,3 +240,37 @@ macro area (the plan's definition). Before the clock tree, clocks are ideal.
      - see record
      - see record
      - :doc:`06_scan_hold`
+   * - clean 2
+     - 6a5f378 (ECO round at 3ad2b81)
+     - make signoff from a clean checkout: base revision, release sign-off;
+       ECO round 1 cut off in its detailed route
+     - +28.8
+     - 0
+     - +11.8
+     - 0
+     - 0 router markers, 0 deck markers
+     - 65,610
+     - 9,390
+     - :doc:`08_clean2`
+   * - clean 3
+     - 361048a
+     - make signoff from a clean checkout: base revision, release sign-off
+     - +28.8
+     - 0
+     - +11.8
+     - 0
+     - 0 router markers, 0 deck markers
+     - 65,610
+     - 9,390
+     - :doc:`09_clean3`
+   * - eco round 1 (clean 3)
+     - 361048a
+     - ECO round 1 at 1.0667 ns, sign-off
+     - +4.7
+     - 0
+     - +11.9
+     - 0
+     - 0 router markers, 0 deck markers
+     - 65,611
+     - 9,390
+     - :doc:`09_clean3`
