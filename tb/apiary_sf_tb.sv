@@ -2259,7 +2259,108 @@ module apiary_sf_tb;
     for (int s = 0; s < 8; s++)
       hold_answers[s] = 1'b0;
     wait_quiet();
+
+    stray_answers();
     finish_run(400);
+  endtask
+
+  // slice answers around a forward
+
+  localparam int STRAY_ID = 'hA86;
+  localparam int STRAY_SLICE = 6;
+
+  function automatic request_t request_record(int id);
+    return requests.exists(id) ? requests[id] : finished[id];
+  endfunction
+
+  // One snoop shared of the line, forwarded to slice 6 alone. With offset 0
+  // or less, an ERROR answer with the coming tag is driven that many cycles
+  // from the forward. The real answer follows delay cycles after the forward.
+  task automatic stray_case(line_t line, int latency, int tag, int offset, int delay);
+    int id;
+    int forward;
+    string note;
+    request_t r;
+
+    hold_answers[STRAY_SLICE] = 1'b1;
+    next_id = STRAY_ID;
+    id = snoop(line, cycle + 3, 1'b0, 1'b0, 0);
+    forward = cycle + 3 + latency;
+    release_at[STRAY_SLICE].push_back(forward + delay);
+
+    if (offset <= 0) begin
+      bogus_t stray;
+      stray.tag = tag;
+      stray.status = ERROR;
+      wait_until(forward + offset - 1);
+      bogus_queue[STRAY_SLICE].push_back(stray);
+      wait_until(forward + offset);
+      if (!slc_rsp_valid[STRAY_SLICE] || slc_rsp_tag[STRAY_SLICE] != 5'(tag) || slc_rsp_status[STRAY_SLICE] != ERROR)
+        fail($sformatf("bench: stray answer not driven in cycle %0d", forward + offset));
+    end
+
+    // the stray answer must have been placed against the real forward
+    wait_until(forward);
+    r = request_record(id);
+    if (id != STRAY_ID || r.forwarded != 8'b0100_0000 || r.forward_cycle != forward || r.tag != tag)
+      fail($sformatf("bench: snoop id %0d forwarded to %b in cycle %0d with tag %0d, planned for slice %0d in cycle %0d with tag %0d",
+                     id, r.forwarded, r.forward_cycle, r.tag, STRAY_SLICE, forward, tag));
+
+    wait_until(forward + delay);
+    while (!request_done(id) && cycle < forward + delay + 40)
+      tick();
+    if (!request_done(id)) begin
+      fail($sformatf("snoop id %0d has no response 40 cycles after its slice answer in cycle %0d",
+                     id, forward + delay));
+      report_and_finish();
+    end
+    r = finished[id];
+    case (offset)
+      -1: note = "stray ERROR answer in the cycle before the forward";
+      0: note = "stray ERROR answer in the cycle of the forward";
+      default: note = "no stray answer";
+    endcase
+    if (r.status != CLEAN)
+      fail($sformatf("snoop id %0d answered with status %0d, slice %0d answered CLEAN in cycle %0d (%s)",
+                     id, r.status, STRAY_SLICE, forward + delay, note));
+    if (r.response_cycle <= forward + delay)
+      fail($sformatf("snoop id %0d answered in cycle %0d, not after its slice answer in cycle %0d (%s)",
+                     id, r.response_cycle, forward + delay, note));
+
+    hold_answers[STRAY_SLICE] = 1'b0;
+    wait_quiet();
+  endtask
+
+  task automatic stray_answers();
+    line_t line;
+    int id;
+    int latency;
+    int tag;
+
+    id = config_write(1, '1);
+    id = config_write(0, '0);
+    wait_done(id);
+    line = make_line(5, 8'h3C, 1, 6);
+    fill(STRAY_SLICE, line);
+    wait_quiet();
+
+    // forward latency and tag with every tracker entry free
+    id = snoop(line, 0, 1'b1, 1'b0, 0);
+    wait_done(id);
+    wait_quiet();
+    if (finished[id].forwarded != 8'b0100_0000) begin
+      fail($sformatf("snoop id %0d line %h forwarded to %b, expected slice %0d alone",
+                     id, line, finished[id].forwarded, STRAY_SLICE));
+      report_and_finish();
+    end
+    latency = finished[id].forward_cycle - finished[id].sent;
+    tag = finished[id].tag;
+    $display("forward to slice %0d after %0d cycles with tag %0d", STRAY_SLICE, latency, tag);
+
+    // stray answer in the cycle before the forward, in its cycle, and none
+    stray_case(line, latency, tag, -1, 4);
+    stray_case(line, latency, tag, 0, 4);
+    stray_case(line, latency, tag, 1, 1);
   endtask
 
   // An out-of-range snoop o whose banks are free may read the tables. Slice
