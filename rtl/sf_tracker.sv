@@ -239,9 +239,22 @@ module sf_tracker #(
     assign entry_ways[k] = ways;
     assign entry_status[k] = status;
 
+    // An answer reaches the entry one cycle after the pins, so one at the
+    // pins in the cycle of the forward or the cycle before would meet the new
+    // pending bits. Answers are held off for the entry's first two cycles.
+    logic [1:0] age;
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        age <= 2'b00;
+      end else begin
+        age <= {age[0], 1'b1};
+      end
+    end
+
     // answers for this entry; a tag with nothing pending is ignored
     for (genvar i = 0; i < 8; i++) begin : g_answer
-      assign answered[i] = response_entry[i][k] & pending[i];
+      assign answered[i] = response_entry[i][k] & pending[i] & age[1];
       assign high[i] = answered[i] & response_status[i][1];
       assign low[i] = answered[i] & response_status[i][0];
     end
