@@ -26,7 +26,7 @@ set gate_sizes {8 ICGx3_ASAP7_75t_L 14 ICGx4_ASAP7_75t_L 20 ICGx5_ASAP7_75t_L}
 # Hold margins by stage: the 90th percentile of how much each stage's wire
 # estimate overstates fast-corner hold slack at the 9,775 endpoints behind
 # hold cells of release 1.1 (placement 4.2 ps, global route 5.2 ps), rounded
-# up. On extraction the margin covers twice the 2.1 ps that the final
+# to whole picoseconds. On extraction the margin covers twice the 2.1 ps that the final
 # stage's own route later took from the worst endpoint (runs clean 4 and 6),
 # and the extraction's 0.1 ps against sign-off. The final stage repairs what
 # the estimates missed, the SRAM inputs at the slow corner among them.
