@@ -16,9 +16,10 @@ the block has no clock mux of its own. The two are never live together.
 
 ``rst_n`` is asynchronous at the pin and synchronized inside the block. It
 must be held low for at least 4 ``clk`` cycles with the clock running, and
-the block returns its credits 256 cycles after it rises, once its macros are
-cleared. The home agent and the slices must share the same fabric reset,
-because every partner must start with zero credits.
+the block returns its credits once its macros are cleared, at the time given
+in the interface specification (section Reset). The home agent and the slices
+must share the same fabric reset, because every partner must start with zero
+credits.
 
 Pins and budgets
 ----------------
@@ -66,11 +67,16 @@ Requirements on the partners
    * - Partner
      - Requirement
    * - Every slice
-     - Its forwarded-snoop queue holds TRACKER_ENTRIES snoops, because the
-       filter never waits for a slice.
+     - Its forwarded-snoop queue holds 16 snoops (``TRACKER_ENTRIES``),
+       because the filter never waits for a slice.
    * - Every slice
      - A fill is sent and accepted on its event channel before the read that
        caused it completes.
+   * - Every slice
+     - A forwarded snoop of a line whose fill was accepted before the snoop is
+       valid at the slice pins is answered from the line (CLEAN or DIRTY) while
+       the slice holds it, even when the read that brought the line has not
+       yet completed. The exclusion kill relies on it.
    * - Every slice
      - A dirty line's evict is sent only after the home agent has acknowledged
        the write-back, and snoops to that line are answered from the write-back

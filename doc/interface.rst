@@ -289,11 +289,13 @@ The response rules are:
   line was accepted from the snoop's acceptance to its allocation, the line is
   allocated in the exclusion cache. The allocation is dropped when it meets an
   invalidation in its exclusion bank, and it can be replaced later, so a
-  repeated snoop of the line may be forwarded again. When no fill reaches the
-  set and no allocation is written to its exclusion bank in the snoop's lookup
-  cycle, a snoop of the line accepted 8 or more cycles after the response of
-  the allocating snoop hits the allocation. An allocation of another line in
-  the same bank can take the lookup cycle, and the snoop is then forwarded.
+  repeated snoop of the line may be forwarded again. When no fill of a line in
+  the same exclusion bank is pending from the allocating snoop's acceptance
+  until the lookup, no other line is allocated in the set, and no allocation is
+  written to the bank in the lookup cycle, a snoop of the line accepted 8 or
+  more cycles after the response of the allocating snoop hits the allocation.
+  An allocation of another line in the same bank can take the lookup cycle,
+  and the snoop is then forwarded.
 
 Slice channels
 --------------
@@ -304,7 +306,7 @@ Forwarded snoops
 A snoop forwarded to several slices is driven to all of them in the same cycle
 with the same tag, ``slc<i>_snp_op = snp_req_op[1:0]`` and
 ``slc<i>_snp_addr = snp_req_addr[47:6]``. The tag is the tracker entry index,
-from 0 to ``TRACKER_ENTRIES - 1`` (the parameter is 16 to 32, and 24 in this
+from 0 to ``TRACKER_ENTRIES - 1`` (the parameter is 16 to 32, and 16 in this
 revision). A tag is not reused until every slice it was sent to has answered.
 There is no backpressure. A slice must accept a forwarded snoop in every cycle,
 so its snoop queue must hold ``TRACKER_ENTRIES`` snoops.
@@ -354,8 +356,9 @@ uses one credit, so a sender never holds more than 8 on one channel.
 
 A snoop request's credit is returned when it issues from the ingress queue. A
 snoop that issues in the cycle after its acceptance has its credit at the pins
-two cycles after acceptance, so a home agent that uses credits at once can send
-a snoop every cycle with 8 credits.
+three cycles after acceptance (in cycle 3 for a snoop at the pins in cycle 0),
+so a home agent that uses credits at once can send a snoop every cycle with 8
+credits.
 
 An event's credit is returned when its presence update and its exclusion
 invalidation are both written and it has left the pending window. Every event
@@ -376,14 +379,21 @@ The filter keeps coherence by one contract. A snoop accepted in cycle t
 accounts for every event accepted up to and including cycle t. A fill of the
 snoop's line accepted in any cycle from t until the snoop's exclusion
 allocation kills that allocation, including while the snoop waits in the
-forward queue for a tracker entry. Together with the system rules below, this
+forward queue for a tracker entry, unless the filter has finished with the
+fill by the cycle after the snoop issues. Such a fill is counted in the
+presence row that the snoop reads, so the snoop reaches the filling slice, and
+that slice's answer from the line stops the allocation while it holds the
+line. Together with the system rules below, this
 means that an in-range snoop is always forwarded to every slice that holds its
 line, and that a line filled by any slice is never afterwards answered from the
 exclusion cache while the slice holds it.
 
 Seen at the pins, a fill of the line accepted in any cycle from t up to and
-including the cycle in which the snoop's last slice answer is valid always
-kills the snoop's allocation. For a later fill the allocation may or may not be
+including the cycle in which the snoop's last slice answer is valid kills
+the snoop's allocation, unless the fill's credit was at the pins no later than
+the cycle after the snoop's own request credit, or came in the unbroken run of
+credits that follows reset, where returned credits can queue behind the first
+eight. For a later fill the allocation may or may not be
 made. If it is made, the fill's own invalidation removes it, and a snoop
 accepted in or after the fill's cycle does not hit it.
 
@@ -398,15 +408,21 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - Fill of a line accepted before cycle t, with no evict of it by that
        slice accepted up to cycle t, and a snoop of the line accepted in
        cycle t
-     - The snoop is forwarded to that slice when in range and is not answered
-       from the exclusion cache.
+     - The snoop is not answered from the exclusion cache. When in range it is
+       forwarded to that slice, unless the slice evicts the line before the
+       forward.
    * - Snoop and fill of the same line accepted in the same cycle t
-     - The snoop is forwarded to the filling slice when in range, is not
-       answered from the exclusion cache, and makes no allocation.
+     - The snoop is not answered from the exclusion cache. It makes no
+       allocation, unless the fill's credit came early enough for the
+       exception above and the slice evicted the line before answering. When
+       in range it is forwarded to the filling slice, unless
+       the slice evicts the line before the forward.
    * - Fill of the snoop's line accepted in cycle t+1, t+2 or any later cycle
        up to the snoop's last slice answer
      - Whether the filling slice is targeted, and whether the snoop is answered
-       from the exclusion cache, is free. The snoop makes no allocation.
+       from the exclusion cache, is free. The snoop makes no allocation,
+       unless the fill's credit came early enough for the exception above and
+       the slice evicted the line before answering.
    * - Fill after the snoop's last slice answer
      - The allocation may be made and is then invalidated by the fill. The
        order is free.
@@ -429,17 +445,21 @@ Where two requests meet on one address or resource, the outcome is as follows.
        it, and the update reads and writes in its banks in that cycle are
        retried one cycle later. The answer is the same either way.
    * - S4 answers and tracker completions waiting for the response port
-     - The port takes them in turn. Their order is free and neither starves.
+     - The port takes them in turn, and their order is free. A completion's
+       response is at the pins within 2 x ``TRACKER_ENTRIES`` + 3 cycles of
+       its last slice answer.
    * - Configuration write followed by a snoop
      - The snoop sees the new value. Its response may leave before the
        acknowledgement.
+   * - Evict of a line accepted before the snoop
+     - Whether the slice is still targeted is free for a snoop accepted before
+       the evict's credit returns, because a stale count only forwards more.
+   * - Evict of the line accepted after the snoop, before it is forwarded
+     - Whether that slice is targeted is free.
    * - Evict of a line while a snoop of it is forwarded
      - The snoop's targets are already fixed. The slice answers from its own
        state, and if every slice answers MISS the line is allocated unless a
        fill kills it. For a dirty line see the write-back rule below.
-   * - Evict of a line accepted before the snoop
-     - Whether the slice is still targeted is free, because a stale count only
-       forwards more.
 
 System rules
 ------------
@@ -449,6 +469,10 @@ will see coherence errors that are not faults of the filter.
 
 * A slice reports a fill and sees it accepted (credit consumed, event valid at
   the pins) before it returns the read's completion to the home agent.
+* A slice whose fill of a line was accepted before a forwarded snoop of that
+  line is valid at its pins answers that snoop from the line (CLEAN or DIRTY)
+  while it holds it, even when the read that brought the line has not yet
+  completed. For a fill accepted in or after that cycle it may answer MISS.
 * The home agent does not snoop a line while an earlier transaction on the same
   line is open.
 * A slice sends the evict event of a dirty line only after the home agent has
@@ -470,8 +494,8 @@ The filter screens one snoop a cycle when no update holds a bank that the snoop
 needs and the snoop needs no tracker entry. Snoops that need no tracker entry
 keep this rate while every tracker entry is busy, as long as the forward queue
 is empty. Forwarded snoops are limited to ``TRACKER_ENTRIES`` per slice round
-trip. For example, with 24 entries and a round trip of 40 cycles from forward
-to completion, 0.6 forwarded snoops a cycle can be sustained.
+trip. For example, with 16 entries and a round trip of 40 cycles from forward
+to completion, 0.4 forwarded snoops a cycle can be sustained.
 
 A snoop valid at the pins in cycle 0 is answered (``snp_rsp_valid``) or
 forwarded (``slc<i>_snp_valid``) at the pins in cycle 5, when it does not wait

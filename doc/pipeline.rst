@@ -208,7 +208,7 @@ queue, the tracker and the completion register uses PA[19:6]. Two lines that
 differ only above these bits can match falsely, and a false match only adds a
 slice to a forward, turns an exclusion hit into a forward, or drops an
 allocation. A true match always matches on a subset, so no fill is missed. The
-watch runs on fewer bits because it holds 24 entries against 8 channels every
+watch runs on fewer bits because it holds 16 entries against 8 channels every
 cycle. An entry watches about a hundred fills in a typical round trip, so with
 14 bits fewer than one allocation in a hundred is dropped.
 
@@ -219,11 +219,17 @@ A snoop to forward takes the lowest free tracker entry in S4 if the forward
 queue is empty, otherwise it joins the forward queue (4 entries), whose head
 takes the next free entry. At most one entry is allocated a cycle. The entry
 index is the tag on ``slc<i>_snp_tag``. Slice answers clear the entry's pending
-bits and are merged by maximum. A finished entry is moved, round robin, into
-the completion register, which allocates in its first cycle if the merged
-status is MISS, the kill bit is clear and no fill channel matches. The response
-port alternates between the answer queue and the completion register when both
-are waiting, and an answer with an empty queue goes straight to the port.
+bits and are merged by maximum. Answers are registered at the pins before they
+are matched, so an entry takes answers from its third cycle (the first being
+the cycle in which its forward is at the slice pins), and an answer at the pins
+in the cycle of the forward or the cycle before is ignored as an answer with no
+snoop outstanding. A finished entry is moved, round robin, into the completion
+register, which allocates in its first cycle if the merged status is MISS, the
+kill bit is clear and no fill channel matches. An entry is free from the cycle
+after it moves into the completion register, so its tag can be sent again
+before its response leaves. The response port alternates between the answer
+queue and the completion register when both are waiting, and an answer with an
+empty queue goes straight to the port.
 
 After reset
 -----------

@@ -107,7 +107,8 @@ Exclusion rows
 An exclusion way is 34 bits, with the valid bit in bit 33 and the tag
 ``PA[47:15]`` in bits 32:0. The four ways of a bank are four macros read
 together. An allocation takes an invalid way (way 0 first) or else the bank's
-round-robin way. The cache holds 2,048 lines.
+round-robin way, which starts at way 0 after reset and advances when used. The
+cache holds 2,048 lines.
 
 Snoop pipeline
 --------------
@@ -228,18 +229,22 @@ clears every matching way.
 The kill relies on the system rules given in the interface specification: a
 slice has its fill accepted before it completes the read, and the home agent
 does not snoop a line while an earlier transaction on it is open. Under these
-rules a snoop sees every fill that the home agent ordered before it, and the
-kill covers every fill from the snoop's acceptance to its allocation.
+rules a snoop sees every fill that the home agent ordered before it. The kill
+covers every fill from the snoop's acceptance to its allocation, except one
+whose event entry is freed by the cycle after the snoop issues, which the S3
+compare no longer sees. Its presence write came before the snoop's read, so
+the snoop reaches the filling slice, and that slice's answer from the line
+stops the allocation while it holds the line.
 
 Tracker and responses
 ---------------------
 
-``TRACKER_ENTRIES`` is the sizing parameter, 16 to 32, set to 24 until trial
-synthesis gives the area. An entry holds the line address, ID, opcode, target
-and pending masks, the merged slice answer and the kill bit. Its index is the
-5-bit tag sent to the slices, which answer with it in any order. Each slice must
-accept every forwarded snoop, so its snoop queue holds ``TRACKER_ENTRIES``
-snoops.
+``TRACKER_ENTRIES`` is the sizing parameter, 16 to 32, and is set to 16, the
+value that trial synthesis chose as the nearest to the planned cell count. An
+entry holds the line address, ID, opcode, target and pending masks, the merged
+slice answer and the kill bit. Its index is the 5-bit tag sent to the slices,
+which answer with it in any order. Each slice must accept every forwarded
+snoop, so its snoop queue holds ``TRACKER_ENTRIES`` snoops.
 
 Responses to the home agent leave in any order, one a cycle. S4 answers go to
 an answer queue whose slots are reserved at issue for every snoop in S1 to S4,
@@ -568,7 +573,7 @@ The tree is built on the ``clk`` port's net alone. Its trunk is of BUFx24
 and BUFx12f, and its BUFx6f leaves drive either at most 20 ungated flops
 within 40 um or up to four clock gates. Each of the 158 clock gates is copied
 once for every cluster of at most 20 of its flops within 40 um, and each copy
-drives its flops directly, sized ICGx2, ICGx3 or ICGx4 by their count.
+drives its flops directly, sized ICGx3, ICGx4 or ICGx5 by their count.
 Release 1.1 let the tree builder give each of its 521 gated nets a tree of
 its own, with a BUFx24 root and BUFx16f leaves, which came to 2,732 clock
 cells (847 um2). Gated flops arrive later than ungated ones by about

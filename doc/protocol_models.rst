@@ -72,7 +72,7 @@ Lines X and Y share one exclusion set and one presence row (their pages P and Q 
      - 8
      - 2
    * - Tracker entries
-     - 24
+     - 16
      - 1
    * - Forward queue
      - 4
@@ -121,7 +121,7 @@ The plan left the following open. Each is now a rule of the specification.
 2. A snoop's presence and exclusion macros are accessed in its issue cycle. A presence update reads in cycle e, computes in e+1 (taking the row being written in e+1 by bypass) and writes in e+2. An exclusion invalidation reads the ways in cycle i, compares in i+1 and writes in i+2, clearing every way that matched in the read. A second update may read in e+1.
 3. An event valid at the pins in cycle c is in every window compare from cycle c+1 and may start its reads in c+1. Its entry frees at the end of the cycle after its last write (presence or invalidation). Entries free in acceptance order, so a finished entry behind an unfinished one stays, and stays in the compares. The credit is high in the cycle after the entry frees.
 4. An update and the head snoop that want the same bank in the same cycle contend, and the update wins unless the snoop is aged. The wait count starts at zero when a snoop reaches the head, and the snoop is aged after two cycles held only by bank reservations. An aged snoop issues in the first cycle in which the tracker and the answer queue have room for it, and in that cycle it takes its banks from every update access, reads and writes alike. A displaced write is retried in the next cycle, and a younger update of the same engine in its compute cycle reads again. While the snoop waits for the tracker or an answer slot it takes no bank.
-5. A tracker entry makes its allocation exactly once, in the cycle after its last slice answer is taken, and frees at the end of that cycle. It writes the first way that the snoop's own lookup found invalid, else the bank's round-robin way, which advances when used. A snoop whose lookup was displaced uses the round-robin way. The allocation is dropped when an invalidation reads or writes the bank in that cycle, or when a fill of the line is in a fill channel register in that cycle.
+5. Finished tracker entries move round robin into one completion register, so with several finished together an entry can wait many cycles after its last slice answer is taken. An entry frees at the end of the cycle in which it moves into the completion register, and its allocation is made in the next cycle, which is at the latest the cycle before its response is at the pins. It writes the first way that the snoop's own lookup found invalid, else the bank's round-robin way, which advances when used. A snoop whose lookup was displaced uses the round-robin way. The allocation is dropped when an invalidation reads or writes the bank in that cycle, or when a fill of the line is in a fill channel register in that cycle.
 6. A displaced lookup sees only the written way, through the bypass register, when the set matches. Every other way counts as a miss.
 7. An S4 answer or a completion is loaded into the response register in its own cycle when its queue is empty and the port takes it. When both queues have work they take the port in turn.
 
