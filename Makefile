@@ -164,10 +164,11 @@ clean:
 model:
 	$(MAKE) -C model
 
-# continuous integration: specification lock, bench and mutants, the flow
-# through global placement, early constraint checks and the floorplan check
+# continuous integration: specification lock, design description, bench,
+# coverage and mutants, the flow through global placement, early constraint
+# checks and the floorplan and scan chain check
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff_ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) gpl
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_gpl.odb --out build/signoff_early
 	$(OPENROAD) -db $(BUILD)/3_gpl.odb scripts/check_floorplan.tcl

@@ -1,10 +1,15 @@
-# Floorplan targets on a placed database
+# Floorplan and scan chain targets on a placed database
 # usage: openroad -no_init -exit -db build/apiary_sf/3_place.odb scripts/check_floorplan.tcl
 # It must fail on a copy with one macro turned round:
 #   openroad -no_init -exit -db build/apiary_sf/3_place.odb <(echo 'set m [[ord::get_db_block] findInst
 #     {u_exclusion.g_bank\[1\].g_way\[0\].u_sram.u_macro}]; $m setPlacementStatus PLACED;
 #     $m setOrient MY; write_db /tmp/turned.odb')
 #   openroad -no_init -exit -db /tmp/turned.odb scripts/check_floorplan.tcl
+# and on a copy with the scan input of one flop cut:
+#   openroad -no_init -exit -db build/apiary_sf/3_gpl.odb <(echo 'foreach i [[ord::get_db_block] getInsts] {
+#     if {[string match SDFH* [[$i getMaster] getName]]} { [$i findITerm SI] disconnect; break } };
+#     write_db /tmp/cut.odb')
+#   openroad -no_init -exit -db /tmp/cut.odb scripts/check_floorplan.tcl
 
 if {[ord::get_db_block] eq "NULL"} {
   puts "FAIL no database: give one with -db"
@@ -277,6 +282,84 @@ foreach pattern {clk rst_n scan_en test_mode scan_in* scan_out*} {
   incr pins [check_side $pattern south $east_edge [$die xMax]]
 }
 figure "pins checked" $pins 948 948
+
+# scan chains
+# Each chain is traced from its scan_in port, SI to QN, through any buffers,
+# delay cells or inverters between flops, and must end at its own scan_out.
+# A net that leads to two links or to none breaks the chain there. The scan
+# pins' side is checked with the other south pins above.
+proc scan_links {net} {
+  set links {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend links [list port [$bterm getName]] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend links [list flop $inst]
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $links
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+set on_chain [dict create]
+set lengths {}
+for {set index 0} {$index < 16} {incr index} {
+  set port [$block findBTerm "scan_in\[$index\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    fail "scan_in\[$index\] is missing or unconnected"
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  while 1 {
+    if {$net eq "NULL"} {
+      fail "chain $index breaks after $length flops at an unconnected output"
+      break
+    }
+    set links [scan_links $net]
+    if {[llength $links] != 1} {
+      fail "chain $index breaks after $length flops: net [$net getName] leads to [llength $links] links"
+      break
+    }
+    lassign [lindex $links 0] kind link
+    if {$kind eq "port"} {
+      if {$link ne "scan_out\[$index\]"} {
+        fail "chain $index ends at $link"
+      } else {
+        lappend lengths $length
+      }
+      break
+    }
+    if {[dict exists $on_chain $link]} {
+      fail "chain $index meets [$link getName] a second time"
+      break
+    }
+    dict set on_chain $link $index
+    incr length
+    set net [[$link findITerm QN] getNet]
+  }
+}
+figure "scan chains traced" [llength $lengths] 16 16
+if {[llength $lengths]} {
+  puts [format "     %-28s %d to %d flops" "scan chain length" \
+    [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths]]
+  figure "scan chain length spread" \
+    [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}] 0 1
+}
+figure "scan flops off the chains" [expr {$scan_flops - [dict size $on_chain]}] 0 0
 
 # pins beside the straps
 # An M6 pin must keep the wide-metal spacing (0.072 um) from every M6 strap.

@@ -140,7 +140,7 @@ KLayout's Python module, and the ASAP7 platform of OpenROAD-flow-scripts in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: specification lock, bench and mutants, the flow through global placement, early constraint checks, floorplan check |
+| `make ci` | the test command: specification lock, design description, bench, coverage and mutants, the flow through global placement with its checks, early constraint checks, and the floorplan and scan chain check on the placed database |
 | `make place`, `make route`, `make final` | the flow up to each stage, with a checkpoint per stage in build/apiary_sf; the final stage repairs slew, setup and hold on the route's own extraction and routes again |
 | `make eco` | the timing ECO rounds on the routed base database, to 937.5 MHz, in build/apiary_sf_eco |
 | `make signoff` | both revisions from a clean checkout to GDS, then `signoff run` on each (with `SIGNOFF_FLAGS="--record"` it writes the figures to runs/signoff.csv) and the project's own checks on each |
