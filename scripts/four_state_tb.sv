@@ -139,7 +139,7 @@ module four_state_tb;
       end
     end
 
-    // credits, answers and forwarded snoops
+    // credits and answers
     if (snp_req_credit === 1'b1) begin
       snoop_credits++;
       credits_returned++;
@@ -150,14 +150,11 @@ module four_state_tb;
         event_credits[s]++;
         credits_returned++;
       end
-      if (snp_valid[s] === 1'b1) begin
-        forwarded++;
-        pending[s][pending_count[s]] = snp_tag[s];
-        pending_count[s]++;
-      end
     end
 
     // slice responses, odd slices MISS and even ones CLEAN
+    // A slice answers at the earliest in the cycle after the forward, so the
+    // forwards of this cycle are queued after the answers are chosen.
     for (int s = 0; s < SLICES; s++) begin
       rsp_valid[s] = 1'b0;
       rsp_tag[s] = 'x;
@@ -168,6 +165,11 @@ module four_state_tb;
         for (int k = 1; k < 32; k++) pending[s][k - 1] = pending[s][k];
         pending_count[s]--;
         rsp_status[s] = s % 2 ? 2'b00 : 2'b01;
+      end
+      if (snp_valid[s] === 1'b1) begin
+        forwarded++;
+        pending[s][pending_count[s]] = snp_tag[s];
+        pending_count[s]++;
       end
     end
 
