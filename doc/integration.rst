@@ -51,9 +51,9 @@ Pins and budgets
 
 Budgets are measured from the mean clock arrival at the block's registers,
 which the chip's clock tree must balance to. Every port is registered next to
-its pin behind a buffer, and the port registers lie within 16.9 ps of that
-mean at every corner in the base revision and within 16.5 ps in the ECO
-revision (run clean 7). Pins are on M4 and M6 (west and east) and
+its pin behind a buffer, and the port registers lie within 29.1 ps of that
+mean at every corner in the base revision and within 29.5 ps in the ECO
+revision (run clean 8). Pins are on M4 and M6 (west and east) and
 M5 and M7 (south), and keep off the stretches of edge under the block's M6
 strap pairs.
 
@@ -106,9 +106,9 @@ The block is 150.282 x 205.200 um. Its supplies are VDD and VSS, brought in
 on the M8 and M9 mesh. The IR drop figures assume each rail's bumps on a 50 um
 pitch over the block (12 a rail, in a checkerboard starting 12.5 um in),
 each modelled by its pad footprint on M9; flow/bumps.tcl gives the points.
-At the workload's power (54.3 mW, typical) the block's own static drop is
-0.99% on VDD and 1.20% on VSS in the base revision, and 1.00% and 1.20% at
-54.7 mW in the ECO revision (run clean 7), about two fifths of the 3% limit. The
+At the workload's power (54.5 mW, typical) the block's own static drop is
+0.99% on VDD and 1.21% on VSS in the base revision, and 1.00% and 1.23% at
+54.9 mW in the ECO revision (run clean 8), about two fifths of the 3% limit. The
 SRAMs have only a typical timing view and no power view beyond a fixed
 figure, so every SRAM path's slack, the power and the drop are estimates. The chip owner must confirm the bump
 pitch and the pad positions, and share out the 3% static drop budget between

@@ -619,7 +619,7 @@ The SRAM inputs read 27 ps optimistic at the 90th percentile on the
 placement estimate and 11 ps on the global-route one, so the final stage
 repairs most of theirs on extraction. Its margin is larger than the
 extraction's error because the stage routes the whole block again after
-its repair, which took up to 2.1 ps from the worst hold endpoint.
+its repair, which took up to 3.4 ps from the worst hold endpoint.
 Only hold repair may use the HB delay cells. At the slow corner every endpoint
 behind hold cells had 30 ps of slack or more.
 

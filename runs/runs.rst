@@ -340,3 +340,25 @@ macro area (the plan's definition). Before the clock tree, clocks are ideal.
      - 57,301
      - 7,939
      - :doc:`10_recovery`
+   * - clean 8
+     - 936fa8a
+     - make signoff from a clean checkout: base revision, release sign-off (release 1.3)
+     - +44.6
+     - 0
+     - +1.6
+     - 0
+     - 0 router markers, 0 deck markers
+     - 58,034
+     - 8,080
+     - :doc:`11_stray_answer`
+   * - eco round 1 (clean 8)
+     - 936fa8a
+     - ECO round 1 at 1.0667 ns, sign-off
+     - +6.3
+     - 0
+     - +4.7
+     - 0
+     - 0 router markers, 0 deck markers
+     - 58,047
+     - 8,082
+     - :doc:`11_stray_answer`
