@@ -101,7 +101,8 @@ at 1.111 ns, ECO round 1 and the ECO revision's sign-off at 1.0667 ns
 inside the 3% move limit, our own checks on both revisions, the
 clean-checkout build and `make signoff` of both revisions (run clean 8),
 the hand-off views of both revisions, and CI (.ci/run passed with an empty
-HOME in a clean clone of commit 5eb0633, in 14 min).
+HOME in a clean clone of commit e73a87f, which records run clean 8, in 15
+min).
 
 Open:
 - Register skew is 49.7 ps in the base and 50.2 ps in the ECO revision at
